@@ -1,0 +1,23 @@
+// Simulation model of the kit's fakeram7_256x32 abstract
+module fakeram7_256x32 (
+    input              clk,
+    input              ce_in,
+    input              we_in,
+    input      [7:0]   addr_in,
+    input      [31:0] wd_in,
+    output reg [31:0] rd_out
+);
+
+    reg [31:0] mem [0:255];
+
+    // A read of the row being written returns the old data
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= mem[addr_in];
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+        end
+    end
+
+endmodule

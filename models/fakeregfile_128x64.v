@@ -1,0 +1,30 @@
+// Simulation model of the kit's fakeregfile_128x64 abstract
+module fakeregfile_128x64 (
+    input             rclk,
+    input             ren_in,
+    input      [6:0]  raddr_in,
+    output reg [63:0] rdata_out,
+    input             wclk,
+    input             wen_in,
+    input      [6:0]  waddr_in,
+    input      [63:0] wdata_in,
+    input      [63:0] wmask_in
+);
+
+    reg [63:0] mem [0:127];
+
+    // A read of the row being written returns the old data
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= mem[raddr_in];
+        end
+    end
+
+    // Bits with a mask bit of one are written
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+endmodule
