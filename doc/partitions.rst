@@ -27,11 +27,15 @@ chooses it, in this order of priority:
 4. the ingress request at the issue pointer, unless ``stall`` is high;
 5. a normal tag claim.
 
-Every issued operation reserves one response credit and one queue slot in each
-of the four banks. An operation that does not use them gives them back at its
-decision (``dec_rsp_return``, ``dec_bank_return``); a bank gives a used slot
-back when the command leaves its queue (``cmd_slot_free``). Nothing is issued
-without all five.
+Every issued operation reserves one queue slot in each of the four banks, and
+an operation that can answer (an ingress request or a list step under
+``claim_urgent``) also reserves one response credit. Fills and normal claims
+take no response credit, so walker and sweep steps and the array clear never
+wait for the consumer. An operation that does not use what it reserved gives it
+back at its decision (``dec_rsp_return``, ``dec_bank_return``); a bank gives a
+used slot back when the command leaves its queue (``cmd_slot_free``). An
+ingress operation dropped behind a rewind gives back its credit and slots when
+it is dropped. Nothing is issued without what it needs.
 
 .. list-table:: ``iss_source``
    :header-rows: 1
@@ -137,8 +141,8 @@ Bank output bus
 Each bank's output register (cycle 9) drives ``out_*`` to both S2 and the
 memory port. ``out_dest`` is 0 for a response and 1 for a write-back. The
 memory port always takes write-backs, since the tag allocated their
-write-back table entries. S2 keeps a two-entry skid for each bank and returns
-a credit pulse on ``out_credit`` each time it frees an entry; it sends two
+write-back table entries. S2 keeps a four-entry skid for each bank and returns
+a credit pulse on ``out_credit`` each time it frees an entry; it sends four
 pulses after reset. A bank sends a response only while it holds a credit, and
 holds its queue back so that every read in flight has room in its own output
 queue.

@@ -1,0 +1,230 @@
+Design review
+=============
+
+Before design work started, the plan was checked against concrete cases by
+engineers who had no part in it, and each fault they could show is listed
+below with its fix. Cases found later, which changed the architecture, were
+handled the same way and follow in a second table. The specification and
+*Brant-L2S interface* carry the fixes.
+
+A row is covered by a testbench run (``+test=NAME``), by a layout run recorded
+under ``runs/``, or by the Murphi models (``make model``). Its status stays
+open until that run has passed on the current design.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Two partial stores to one sector in consecutive cycles. The second
+       reads the row before the first has written it, merges into the old data
+       and writes the first store's bytes away. A load or write-back read in
+       the gap also sees old data.
+     - high
+     - The bank holds any access to a row whose read-modify-write has read
+       but not yet written.
+     - ``+test=review`` (partial stores, a load and a write-back read to one
+       sector at every cycle offset), ``make model``
+     - open
+   * - 2
+     - A release arrives while a walk for an earlier release is at set 64. A
+       store has dirtied set 10 after the first release, the raised bound
+       ends the walk at set 127, and the second release is acknowledged with
+       set 10 still dirty.
+     - high
+     - A release that joins a walk moves its end to a full lap from the
+       current set, and each release is acknowledged after its own lap.
+     - ``+test=epoch`` (release during a walk, then the memory image),
+       ``make model``
+     - open
+   * - 3
+     - A sector filled at epoch 0 is only ever hit. After 255 releases and
+       acquires the counter needs the floor to move, no walk is running, and
+       the ingress stalls for good.
+     - high
+     - The epoch unit starts a sweep by itself when the counter comes within 64
+       epochs of the floor.
+     - ``+test=epoch`` (more than 256 releases and acquires with an untouched
+       clean sector), ``make model`` with a narrow counter
+     - open
+   * - 4
+     - A miss read leaves at epoch 10, an acquire records 10, and the fill is
+       stamped 11 on arrival. A later load hits on data that memory may have
+       served before the acquire.
+     - high
+     - Each MSHR records the epoch when its read is sent, and the fill is
+       stamped with it.
+     - ``+test=epoch`` (acquire with a fill in flight), ``make model``
+     - open
+   * - 5
+     - Nine line misses to one set within a memory round trip. Pseudo-LRU
+       picks way 0 again, and the ninth line is tagged over a pending fill,
+       which then answers for the wrong line.
+     - high
+     - MSHRs record set and way, victim selection skips busy ways, and a line
+       miss with all ways busy is rewound.
+     - ``+test=review`` (nine or more misses to one set with delayed fills),
+       ``make model``
+     - open
+   * - 6
+     - A second load to a sector whose fill is in flight is rewound, and the
+       ingress stalls all later requests, hits to other banks included, for
+       a memory round trip.
+     - medium
+     - Waiting requests join a list on the MSHR and commit. Waiting stores
+       keep their data in the bank's store buffer and are merged into the
+       fill. A rewind happens only when a list or buffer is full.
+     - ``+test=review`` (hits to other banks go on while requests wait),
+       ``+test=random``
+     - open
+   * - 7
+     - A partial store to a word with a double-bit error re-encodes it with
+       fresh check bits, and a write-back sends it to memory as good data. A
+       bad fill cannot be reported.
+     - high
+     - Uncorrectable words are written back poisoned, ``mem_req_poison`` and
+       ``mem_rsp_poison`` carry poison on the memory link, and evictions log
+       the error.
+     - ``+test=ecc`` (a double error through a partial store, a write-back
+       and a poisoned fill)
+     - open
+   * - 8
+     - The slice is reset alone while its partners keep their credit counts.
+       Requests are dropped or overrun, the first response and miss after
+       reset hang, and a fill from before the reset is installed for a new
+       miss.
+     - high
+     - Link-up outputs tell the partners to drop and resend credits, and the
+       memory ID carries a generation bit that flips at each reset.
+     - ``+test=reset`` (reset in mid-traffic on every link and an access in
+       the first cycle after), four-state reset simulation
+     - open
+   * - 9
+     - Eight data macros and the check stack leave 6.9 um for each of five
+       pin channels in a bank. One channel needs 523 wires against about 310
+       tracks, and no wire can cross a macro below M5.
+     - high
+     - Bits 0 to 127 west of the check stack and 128 to 255 east of it,
+       macros with the same bits face each other across channels of about
+       9 um, word logic beside its macros, bank about 192 x 100 um.
+     - Bank floorplan and global-route run (no overflow, congestion map)
+     - open
+   * - 10
+     - A tag column of full height routes to M6 and leaves the top no track
+       from west to east, so clock, reset, scan and credit returns cannot
+       reach the west strip.
+     - high
+     - The tag stands in the north half of the west column and the ingress in
+       the south half, with the spine between them. Store data goes from the
+       ingress to S1 directly.
+     - Top floorplan and global-route run, clock tree built to the ingress
+     - open
+   * - 11
+     - A response slot is held 11 cycles against 8 skid entries, which caps
+       throughput at 0.73 a cycle. A bank-queue slot is held about 7 cycles,
+       so a depth of 4 caps a one-bank stream at 0.57.
+     - high
+     - Response credits are spent at admission, so the consumer's buffer
+       holds the responses. ``QUEUE_DEPTH`` covers the bank's loop, and a
+       smaller depth is a stated loss.
+     - ``+test=workload`` (sustained figure and a one-bank stream)
+     - open
+   * - 12
+     - The ingress needs about 4,500 flops at 12 entries, 75% of a 12 um
+       strip, and the top's flops come near 8,000 against 13,000 planned
+       cells.
+     - medium
+     - The ingress is cut to 8 entries with response credits spent at
+       admission, the ingress region is 70 x 90 um, and the top's cell
+       estimate is corrected at first synthesis.
+     - First synthesis (cells per level) and the top placement run (density
+       of the ingress region)
+     - open
+   * - 13
+     - The top's M8 straps and the tag's M6 straps both run west to east, so
+       they do not cross, and a via stack lands only where two straps happen
+       to coincide.
+     - high
+     - The top adds M7 straps over the tag, which cross both.
+     - Top grid check and static drop run (2% at the top, 1% in the tag)
+     - open
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 14
+     - A load waits on a fill, and a store to the same sector accepted after
+       it joins the list. The store is merged into the fill, and the load
+       returns the store's data.
+     - high
+     - A store that finds a load already waiting is rewound until the fill
+       has landed and replays as a hit. Waiting loads are answered from the
+       bank's fill register.
+     - ``+test=review``, ``make model``
+     - open
+   * - 15
+     - A load accepted after an acquire finds a fill in flight whose read left
+       before the acquire, and is answered with that data.
+     - high
+     - A load or partial store that finds a fill in flight whose MSHR epoch is
+       the acquire's or older is rewound until the fill lands, and then
+       misses on the age check.
+     - ``+test=epoch``, ``make model``
+     - open
+   * - 16
+     - A release is acknowledged while an earlier store still waits on a fill
+       or an eviction is still queued, so memory lacks data that the release
+       should have published.
+     - high
+     - A release stalls while any MSHR holds a waiting store, merged stores
+       are stamped with their acceptance epoch, and a release is acknowledged
+       only after all write-backs queued before its lap ended have left.
+     - ``+test=epoch``, ``make model``
+     - open
+   * - 17
+     - Hits arrive in each cycle, the walker and the fills get no slot, and
+       a release does not complete.
+     - medium
+     - Fills and list steps take priority at the issue mux, and a walker or
+       sweep step takes a slot after eight refused cycles.
+     - ``+test=epoch`` (release under continuous hits), ``+test=workload``
+     - open
+   * - 18
+     - The floor rises past epochs still held by the last acquire or by
+       MSHRs, and old clean data or a late fill then looks newer than the
+       acquire.
+     - high
+     - The sweep waits for those MSHRs, invalidates clean sectors stamped at
+       or before the acquire instead of restamping them, and marks the acquire
+       invalid once the floor passes it.
+     - ``+test=epoch``, ``make model``
+     - open
+   * - 19
+     - A read is still in the memory controller across two resets. The
+       generation bit has come back to its old value, and the old response is
+       taken as the fill of a new read.
+     - medium
+     - The interface requires the memory controller to drop any read
+       accepted before ``mem_link_up`` fell. The generation bit stays as a
+       second guard against a single reset.
+     - ``+test=reset`` (two resets in a row with reads outstanding)
+     - open

@@ -1,0 +1,27 @@
+include = "signoff/brant_l2s.limits.toml"
+design = "designs/brant_l2s.json"
+
+[files]
+synth = "build/brant_l2s/synth.v"
+odb = "build/brant_l2s/final.odb"
+gds = "build/brant_l2s/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/brant_l2s.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/brant_l2s.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
