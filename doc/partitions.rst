@@ -152,8 +152,10 @@ Tag status and the memory port
 
 ``dec_miss_valid`` sends a sector read for MSHR ``dec_miss_mshr`` at
 ``dec_addr`` to the memory port, which queues it until a memory credit is
-free. The memory port keeps one write-back buffer entry for each of the 12
-write-back table entries and reports each write-back that leaves on
+free. Write-back table entries 3b to 3b+2 belong to bank *b*, so a bank's
+write-back always lands in one of its own three entries and the memory port
+needs no crossbar in front of its buffer. The memory port keeps one write-back
+buffer entry for each of the 12 write-back table entries and reports each write-back that leaves on
 ``wb_sent_valid`` and ``wb_sent_entry``. The fill buffer has four entries, and
 ``dec_fill_release`` frees one once S1 has read it. ``ready`` rises when the
 array clear after reset is done, and the top raises the link-up outputs then.

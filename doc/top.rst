@@ -1,0 +1,313 @@
+Top level units
+===============
+
+The top level ``brant_l2s`` joins the request, response and memory links to
+the tag partition (``u_tag``) and the four banks (``u_bank0`` to ``u_bank3``).
+Its logic is split into the units below, one module each. They follow the
+signal list and the read-hit pipeline in *Partition interfaces*, and the pins
+described in *Brant-L2S interface*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Region
+     - Holds
+   * - Ingress
+     - ``l2s_ingress``
+     - ingress region
+     - capture register, opcode check, eight request entries
+   * - Issue mux
+     - ``l2s_issue``
+     - ingress region
+     - issue priority, response credits, bank slots
+   * - Station S1
+     - ``l2s_req_station``
+     - spine
+     - command bus to the banks with its data
+   * - Configuration decoder
+     - ``l2s_config``
+     - spine, west end
+     - configuration registers, error log
+   * - Memory port
+     - ``l2s_mem_port``
+     - spine, west end
+     - read queue, write-back buffer, fill buffer, memory request register
+   * - Station S2
+     - ``l2s_rsp_station``
+     - spine
+     - bank skids, queue of the top's responses, response arbiter
+   * - Response output
+     - ``l2s_rsp_output``
+     - east strip
+     - response output register, response credit capture
+   * - Link
+     - ``l2s_link``
+     - ingress region
+     - link-up, request and fill buffer credit pulses
+
+A load hit
+----------
+
+The easiest way into the design is to follow one load that hits in bank 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where the load is
+   * - 0
+     - ``req_valid`` on the west pins
+   * - 1
+     - capture register. The opcode is checked and the issue mux sends it to
+       the tag in the same cycle, since no older entry waits
+   * - 2, 3
+     - tag pipeline. At the end of cycle 1 the request is also written into
+       ingress entry ``tail``
+   * - 4
+     - decision register in the tag. The ingress reads entry ``dec_slot`` for S1
+   * - 5
+     - S1 drives ``cmd_valid[2]`` and the command bus
+   * - 6 to 9
+     - bank 2, with its output register in cycle 9
+   * - 10
+     - bank 2 skid in S2, chosen by the arbiter in the same cycle
+   * - 11
+     - response output register, ``rsp_valid`` on the east pins
+
+The bench measured 11 cycles for every bank. Nothing in the top depends on the
+bank number, so the count is equal by construction.
+
+Ingress
+-------
+
+A request is captured at the pins only while ``req_link_up`` is high. The
+capture register is loaded whenever ``req_valid`` is high, through a clock
+gate, and its valid bit is a plain flop. In cycle 1 the opcode is decoded into
+``iss_op`` and the request is written into the entry at ``tail`` at the end of
+the cycle. An entry keeps the decoded operation, ``iss_full``,
+``req_addr[39:5]``, the ID, the byte enables and the data (341 bits), because
+the raw opcode and ``req_addr[4:0]`` are not needed once the request is checked.
+
+The issue candidate is entry ``issue_pointer``. When every entry has been
+issued, the candidate is the capture register itself, which is how an idle
+ingress issues in cycle 1. ``iss_slot`` is always ``issue_pointer``.
+
+Entries leave in order. A commit (``dec_commit`` with ``dec_valid`` and
+``dec_source`` 0) frees the entry at ``head`` and returns one request credit.
+A rewind moves ``issue_pointer`` to ``dec_slot`` and marks every entry as not
+issued. This relies on the rewound request being the oldest entry, which holds
+because the tag drops every younger ingress operation, and every older one has
+already committed. No ingress entry is issued in the cycle of a rewind or while
+``stall`` is high.
+
+Issue mux and reservations
+--------------------------
+
+The issue mux takes one operation a cycle in the order given in *Partition
+interfaces*, section *Operations in the tag pipeline*. A fill is offered only
+when no fill was issued in the last three cycles. A normal claim becomes urgent
+enough to pass the ingress after eight refused cycles. Any issue needs a
+response credit and a free slot in each of the four banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Width
+     - Adds
+     - Subtracts
+     - While links are down
+   * - Response credits
+     - 6
+     - ``rsp_credit`` pulse, ``dec_rsp_return``
+     - each issue
+     - held at zero
+   * - Bank slots (one per bank)
+     - 4
+     - ``cmd_slot_free``, ``dec_bank_return``
+     - each issue
+     - counted
+   * - Memory request credits
+     - 6
+     - ``mem_req_credit`` pulse
+     - each ``mem_req_valid``
+     - held at zero
+
+The returns are counted whether or not ``dec_valid`` is high, so the tag can
+return the reservations of operations that it dropped behind a rewind.
+
+The tag clears its arrays through normal claims before ``ready`` rises, and at
+that time the response credit counter is held at zero. To avoid a deadlock we
+let claims issue without a response credit while the links are down. The
+matching ``dec_rsp_return`` three cycles later is then ignored, so the counter
+never gains a credit that the consumer did not grant. This assumes a decision
+follows its issue by three cycles, as in the read-hit pipeline.
+
+The set bits ``iss_addr[8:2]`` and ``iss_source`` feed the tag memories
+directly, so both come from registers through a few gates. ``iss_addr`` is
+the fill address when a fill is offered and the ingress candidate's address
+otherwise. For a claim the tag uses its own set and ignores ``iss_addr``.
+
+Station S1
+----------
+
+S1 registers the decision's bank command in cycle 4 and drives it to all four
+banks, with ``cmd_valid[b]`` from ``dec_bank_valid[b]``. The data comes from
+ingress entry ``dec_slot`` or, with ``dec_data_fill``, from fill buffer entry
+``dec_fill_slot``. Bank *b* gets ``cmd_addr`` with its two sector bits set to
+*b* and ``cmd_wb_entry`` from ``dec_wb_entry[4b+3:4b]``. S1 also loads for a
+configuration access, because the configuration decoder takes its write data
+from ``cmd_data[31:0]`` in cycle 5.
+
+The ``ECC_INJECT`` mask goes out on ``cmd_inject`` with the first ``WRITE``,
+``MERGE`` or ``FILL`` command after it was written, and the register clears.
+Every other command carries zero.
+
+Configuration decoder
+---------------------
+
+An access from the decision is registered in cycle 5, where it reads or writes
+its register and sends its answer to S2. The registers and their fields are
+those of *Brant-L2S interface*, section *Configuration registers*. A write to
+``ID`` or ``EPOCH``, or any access to an index above 5, is answered with status
+3. A write is answered with zero data.
+
+The error log watches the four bank output buses, responses and write-backs
+alike. Each output with status 1 or 2 is counted, so up to four can be counted
+in one cycle, and ``ERR_ADDRESS`` takes the address of the lowest bank that
+logged. The log is registered first and applied one cycle later. When a
+configuration write and a logged error meet in the same cycle, the counter
+loads the written value plus the new errors, and ``ERR_ADDRESS`` keeps the new
+error rather than clearing.
+
+A store that is decided in the cycle after an ``ECC_INJECT`` write would read
+the old mask, so the decoder forwards the written value to S1 in that cycle.
+
+Memory port
+-----------
+
+A miss (``dec_miss_valid``) stores ``dec_addr`` against its MSHR number and
+queues the number for sending. Write-backs arrive on the bank output buses with
+``out_dest`` 1 and land in the write-back buffer entry ``out_wb_entry``, up to
+four in one cycle. An entry is poisoned when its ``out_status`` is 2.
+
+One memory request leaves a cycle while a memory credit is held. When reads and
+write-backs both wait, they alternate. Write-backs are taken in round-robin
+order. The next one is picked a cycle ahead, so an entry that has just landed
+can leave two cycles later at the earliest. Each write-back that leaves is
+reported on ``wb_sent_valid`` and ``wb_sent_entry`` in the same cycle as its
+``mem_req_valid``. A read carries ``mem_req_id = {generation, mshr}`` and a
+write carries zero.
+
+The generation bit has no reset. It flips on the first cycle of each reset, so
+its value at power-up is unknown (X in a four-state simulation). A fill is
+captured in a register at the pins and checked in the next cycle. A fill of the
+wrong generation is dropped and its credit is returned at once. The check is
+written as an ``if`` so that an unknown generation keeps the fill in a
+four-state simulation. Otherwise it goes into a free fill buffer entry with the
+sector address of its MSHR, and fills are offered to the issue mux in arrival
+order. ``dec_fill_release`` frees the entry and returns its credit on
+``mem_rsp_credit``.
+
+Station S2 and the response output
+----------------------------------
+
+Each bank's responses (``out_dest`` 0) land in a two-entry skid. Each entry
+that leaves returns one pulse on that bank's ``out_credit``, and two pulses are
+sent after reset. The top's own responses go into an eight-entry queue, which
+can take up to three in a cycle: a decision answer (``dec_rsp_valid``), a
+configuration answer and a release acknowledge (status 0).
+
+One response a cycle is chosen for the output register. The banks win in
+round-robin order until the top's queue holds four or more. An uncontended hit
+is chosen in the cycle it reaches its skid, which is what keeps the load at 11
+cycles. S2 passes ``out_data`` through unchanged, so a bank must drive zero data
+on acknowledges. ``rsp_credit`` is registered in the east strip before it
+reaches the credit counter.
+
+Reset, link-up and credits
+--------------------------
+
+``rst_n`` passes through two flops (``u_reset_partition``) on its way to every
+partition, and each partition retimes it once more. The top's own registers
+take one more flop (``u_reset_top``), so every register in the slice sees reset
+three cycles after the pin. Storage that is always written before it is read
+(entries, buffers, data registers) has no reset.
+
+The three link-up outputs are one register, loaded from the tag's ``ready``.
+While it is low the top ignores ``req_valid``, ``mem_rsp_valid`` and every
+credit input, and holds its link credit counters at zero. When it rises the top
+sends 8 pulses on ``req_credit`` and 4 on ``mem_rsp_credit``, one a cycle. Later
+commits, fill releases and dropped fills add to the pulses still owed.
+
+Clock gating and scan
+---------------------
+
+Wide registers that load under an enable sit behind ``clock_gate``, with
+``scan_en`` as the test enable: the capture registers, ingress entries, S1, the
+MSHR addresses, write-back and fill buffer entries, the memory request register,
+the S2 skids and queue, and the response output register. There are 61 clock
+gates.
+
+``scan_out[11:0]`` is tied low until the flow stitches the top's chains.
+``scan_in`` and ``scan_out`` bits 17 to 12 go to ``u_tag``, and bits 23 to 18,
+29 to 24, 35 to 30 and 41 to 36 go to ``u_bank0`` to ``u_bank3``.
+
+Size and timing
+---------------
+
+The top was synthesized alone with Yosys onto the ASAP7 RVT slow-corner
+libraries, with the partitions and the clock gate cell as black boxes. These
+are first figures without placement or wires. The unit rows come from a run
+that keeps the hierarchy, so they add up to a little more than the flat total.
+The cell counts include the flops and the 61 clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - Memory port
+     - 20,999
+     - 5,953
+   * - Station S2
+     - 6,970
+     - 2,850
+   * - Ingress
+     - 4,842
+     - 3,093
+   * - Configuration decoder
+     - 1,295
+     - 197
+   * - Station S1
+     - 1,260
+     - 415
+   * - Other units
+     - 638
+     - 319
+   * - Top level
+     - 35,283
+     - 12,619
+
+The top is well above the plan's 13,000 cells, though inside the
+specification's bound of 1.5 times that for synthesis. Most of the excess is in
+the write-back buffer. Any bank can write any of its 12 entries, so each of the
+3,504 stored bits needs a four-way input mux (roughly 10,000 cells). If the tag
+gave each bank its own three entries, the mux would go away. That would change
+the contract in *Partition interfaces*, and a single bank could then hold only
+three write-backs.
+
+A first static timing run on this netlist (no wires, ideal clocks) left these
+paths over the 943 ps period at the slow corner:
+
+* the saturating error counters, whose incrementer carry is mapped as a chain
+  (about 175 ps over)
+* the write-back pick and the memory request register, through the select of
+  the 292-bit send mux (about 170 ps over)
+
+The issue mux, the S1 data mux and the S2 arbiter met the period in that run,
+but the S1 and S2 buses cross the spine, and their wire delay has not been
+measured yet.

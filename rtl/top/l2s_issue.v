@@ -1,0 +1,129 @@
+// Issue mux and the reservation counters. One operation a cycle goes to the
+// tag: an urgent claim, then a fill, then a claim refused for eight cycles,
+// then the ingress candidate, then a normal claim. Every issue takes one
+// response credit and one slot in each bank, and nothing is issued without all
+// five. The set bits of iss_addr feed the tag memories directly, so their mux
+// is selected from registers only.
+module l2s_issue (
+    input         clk,
+    input         rst_n,
+    input         link_up,
+
+    // requesters
+    input         claim,
+    input         claim_urgent,
+    input         stall,
+    input         rewind,
+    input         ingress_valid,
+    input  [34:0] ingress_addr,
+    input         fill_valid,
+    input  [34:0] fill_addr,
+    output        take_ingress,
+    output        take_fill,
+
+    // to the tag
+    output        iss_valid,
+    output [1:0]  iss_source,
+    output [34:0] iss_addr,
+
+    // credits and slots
+    input         rsp_credit,
+    input         dec_rsp_return,
+    input  [3:0]  dec_bank_return,
+    input  [3:0]  cmd_slot_free
+);
+
+    reg [5:0] rsp_credits;
+    reg [3:0] bank_slots [0:3];
+    reg [3:0] claim_wait;
+    reg [2:0] fill_history;
+    reg [2:0] uncounted;
+
+    // Room for one more operation
+    wire slots_free = (bank_slots[0] != 4'd0) & (bank_slots[1] != 4'd0) & (bank_slots[2] != 4'd0) & (bank_slots[3] != 4'd0);
+    wire credit_free = (rsp_credits != 6'd0) | ~link_up;
+    wire room = slots_free & credit_free;
+
+    // Priority
+    wire fill_ready = fill_valid & (fill_history == 3'd0);
+    wire claim_starved = claim & (claim_wait == 4'd8);
+    wire ingress_ready = ingress_valid & ~stall & ~rewind;
+    wire pick_fill = ~claim_urgent & fill_ready;
+    wire pick_ingress = ~claim_urgent & ~fill_ready & ~claim_starved & ingress_ready;
+    wire pick_claim = claim_urgent | (~fill_ready & ~ingress_ready & claim) | (~fill_ready & claim_starved);
+    wire issue = room & (pick_fill | pick_ingress | pick_claim);
+
+    assign iss_valid = issue;
+    assign iss_source = {~pick_fill & ~pick_ingress, pick_fill};
+    assign take_ingress = room & pick_ingress;
+    assign take_fill = room & pick_fill;
+
+    // The tag picks its own claim's set from iss_source, so only fill and
+    // ingress addresses need to be muxed here.
+    assign iss_addr = fill_ready ? fill_addr : ingress_addr;
+
+    // Response credits
+    // Claims issued while the link is down (the array clear) take no credit,
+    // so their returns three cycles later, at the decision, are not counted.
+    wire credit_return = dec_rsp_return & ~uncounted[2];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            uncounted <= 3'd0;
+        end else begin
+            uncounted <= {uncounted[1:0], issue & ~link_up};
+        end
+    end
+
+    // The returns are added before the issue decision is known, and the
+    // issue only picks between the two sums, to keep the counters off the
+    // end of the priority logic.
+    wire [5:0] credits_kept = rsp_credits + {5'd0, rsp_credit} + {5'd0, credit_return};
+    wire [5:0] credits_taken = credits_kept - 6'd1;
+
+    always @(posedge clk) begin
+        if (!rst_n || !link_up) begin
+            rsp_credits <= 6'd0;
+        end else begin
+            rsp_credits <= issue ? credits_taken : credits_kept;
+        end
+    end
+
+    // Bank queue slots
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_slots
+            wire [3:0] slots_kept = bank_slots[bank] + {3'd0, cmd_slot_free[bank]} + {3'd0, dec_bank_return[bank]};
+            wire [3:0] slots_taken = slots_kept - 4'd1;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    bank_slots[bank] <= 4'd0;
+                end else begin
+                    bank_slots[bank] <= issue ? slots_taken : slots_kept;
+                end
+            end
+        end
+    endgenerate
+
+    // Claim age
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            claim_wait <= 4'd0;
+        end else if (!claim || (issue && pick_claim && !claim_urgent)) begin
+            claim_wait <= 4'd0;
+        end else if (claim_wait != 4'd8) begin
+            claim_wait <= claim_wait + 4'd1;
+        end
+    end
+
+    // Fills issued in the last three cycles
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fill_history <= 3'd0;
+        end else begin
+            fill_history <= {fill_history[1:0], take_fill};
+        end
+    end
+
+endmodule
