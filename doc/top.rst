@@ -33,7 +33,8 @@ described in *Brant-L2S interface*.
    * - Memory port
      - ``l2s_mem_port``
      - spine, west end
-     - read queue, write-back buffer, fill buffer, memory request register
+     - read queue, write-back buffer and send stage, fill buffer, memory
+       request register
    * - Station S2
      - ``l2s_rsp_station``
      - spine
@@ -68,7 +69,8 @@ The easiest way into the design is to follow one load that hits in bank 2.
    * - 4
      - decision register in the tag. The ingress reads entry ``dec_slot`` for S1
    * - 5
-     - S1 drives ``cmd_valid[2]`` and the command bus
+     - S1 drives ``cmd_valid[2]`` and the command bus, and ``req_credit`` returns
+       the load's ingress entry
    * - 6 to 9
      - bank 2, with its output register in cycle 9
    * - 10
@@ -108,8 +110,15 @@ Issue mux and reservations
 The issue mux takes one operation a cycle in the order given in *Partition
 interfaces*, section *Operations in the tag pipeline*. A fill is offered only
 when no fill was issued in the last three cycles. A normal claim becomes urgent
-enough to pass the ingress after eight refused cycles. Any issue needs a
-response credit and a free slot in each of the four banks.
+enough to pass the ingress after eight refused cycles. Every issue needs a free
+slot in each of the four banks. Only the operations that can answer also need a
+response credit, which are ingress requests and urgent claims. Fills and normal
+claims (walker, sweep and array clear steps) take none.
+
+An ingress request without a credit is passed over, so a normal claim behind it
+goes ahead instead of waiting for the consumer. An urgent claim without a
+credit keeps its place and holds back everything below it, fills included,
+so the priority order between lists and fills is kept.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +130,8 @@ response credit and a free slot in each of the four banks.
      - While links are down
    * - Response credits
      - 6
-     - ``rsp_credit`` pulse, ``dec_rsp_return``
-     - each issue
+     - ``rsp_credit`` pulse, ``dec_rsp_return`` of an operation that took one
+     - each ingress request or urgent claim issued
      - held at zero
    * - Bank slots (one per bank)
      - 4
@@ -138,12 +147,16 @@ response credit and a free slot in each of the four banks.
 The returns are counted whether or not ``dec_valid`` is high, so the tag can
 return the reservations of operations that it dropped behind a rewind.
 
-The tag clears its arrays through normal claims before ``ready`` rises, and at
-that time the response credit counter is held at zero. To avoid a deadlock we
-let claims issue without a response credit while the links are down. The
-matching ``dec_rsp_return`` three cycles later is then ignored, so the counter
-never gains a credit that the consumer did not grant. This assumes a decision
-follows its issue by three cycles, as in the read-hit pipeline.
+The tag is free to raise ``dec_rsp_return`` for an operation that took no
+credit, for example a fill or a walker step. To avoid counting credits that the
+consumer never granted, the issue mux keeps a three-bit shift register
+(``reserved``) that records, for each of the last three issue cycles, whether
+the issued operation took a credit. A decision follows its issue by exactly
+three cycles, so ``reserved[2]`` belongs to the operation at the decision, and
+``dec_rsp_return`` adds a credit only when it is set. An ingress request dropped
+behind a rewind took a credit, so its return is counted. The array clear runs
+while the links are down and the counter is held at zero, which is safe because
+claims need no credit.
 
 The set bits ``iss_addr[8:2]`` and ``iss_source`` feed the tag memories
 directly, so both come from registers through a few gates. ``iss_addr`` is
@@ -177,10 +190,20 @@ those of *Brant-L2S interface*, section *Configuration registers*. A write to
 The error log watches the four bank output buses, responses and write-backs
 alike. Each output with status 1 or 2 is counted, so up to four can be counted
 in one cycle, and ``ERR_ADDRESS`` takes the address of the lowest bank that
-logged. The log is registered first and applied one cycle later. When a
-configuration write and a logged error meet in the same cycle, the counter
-loads the written value plus the new errors, and ``ERR_ADDRESS`` keeps the new
-error rather than clearing.
+logged. The log is registered in cycle 10 for a bank output in cycle 9.
+``ERR_ADDRESS`` is loaded in cycle 11, and the counts pass through one more
+register and are added to the counters in cycle 12. A write only loads its
+counter. The errors logged in the cycle of the write are still in the extra
+register and are added to the written value in the next cycle, so none is
+lost. When a write to ``ERR_ADDRESS`` meets a logged error, the new error is
+kept rather than cleared.
+
+Each counter (``l2s_error_counter``) adds at most four a cycle. The low four
+bits take the add, and the upper 28 bits step by one on its carry. We keep a
+registered all-ones flag for each four-bit group of the upper bits, so the carry
+into a group is an AND of at most seven flags. The flags are reloaded with every
+write and every step. A carry out of a counter whose upper groups are all ones
+saturates it at ``0xFFFFFFFF``.
 
 A store that is decided in the cycle after an ``ECC_INJECT`` write would read
 the old mask, so the decoder forwards the written value to S1 in that cycle.
@@ -190,16 +213,30 @@ Memory port
 
 A miss (``dec_miss_valid``) stores ``dec_addr`` against its MSHR number and
 queues the number for sending. Write-backs arrive on the bank output buses with
-``out_dest`` 1 and land in the write-back buffer entry ``out_wb_entry``, up to
-four in one cycle. An entry is poisoned when its ``out_status`` is 2.
+``out_dest`` 1 and land in the write-back buffer entry ``out_wb_entry``. Entries
+3b to 3b+2 belong to bank *b*, so each entry is written straight from its own
+bank's bus and all four banks can land a write-back in the same cycle. An entry
+is poisoned when its ``out_status`` is 2.
+
+A write-back leaves through two registers. ``wb_next`` holds the entry picked
+next, in round-robin order among the waiting entries, and is one-hot because it
+selects the 12-way mux into the send stage. The send stage holds the data,
+address, poison and entry number of the write-back that goes next. An entry
+stops waiting as soon as it is picked, so the pick logic sees only the
+waiting bits and the pointer, never the heavily loaded ``wb_next`` flops. The
+send stage is refilled in the cycle it sends, so write-backs can leave one a
+cycle. A bank output in cycle 9 is waiting in cycle 10, in ``wb_next`` in
+cycle 11 and in the send stage in cycle 12, and it can be on ``mem_req_*`` in
+cycle 13 at the earliest.
 
 One memory request leaves a cycle while a memory credit is held. When reads and
-write-backs both wait, they alternate. Write-backs are taken in round-robin
-order. The next one is picked a cycle ahead, so an entry that has just landed
-can leave two cycles later at the earliest. Each write-back that leaves is
-reported on ``wb_sent_valid`` and ``wb_sent_entry`` in the same cycle as its
-``mem_req_valid``. A read carries ``mem_req_id = {generation, mshr}`` and a
-write carries zero.
+write-backs both wait, they alternate. Which of the two goes next
+(``choose_read``) depends on registers alone and steers the two-way mux in
+front of the memory request register. The credit check only enables that
+register's clock gate. Each write-back that leaves is reported on
+``wb_sent_valid`` and ``wb_sent_entry`` in the same cycle as its
+``mem_req_valid``. A read carries ``mem_req_id = {generation, mshr}`` and zero
+data, and a write carries a zero ID.
 
 The generation bit has no reset. It flips on the first cycle of each reset, so
 its value at power-up is unknown (X in a four-state simulation). A fill is
@@ -214,9 +251,11 @@ order. ``dec_fill_release`` frees the entry and returns its credit on
 Station S2 and the response output
 ----------------------------------
 
-Each bank's responses (``out_dest`` 0) land in a two-entry skid. Each entry
-that leaves returns one pulse on that bank's ``out_credit``, and two pulses are
-sent after reset. The top's own responses go into an eight-entry queue, which
+Each bank's responses (``out_dest`` 0) land in a four-entry skid. Each entry
+that leaves returns one pulse on that bank's ``out_credit``, and four pulses are
+sent after reset. A bank spends a credit when it loads its output register
+(cycle 8) and can spend the returned one in cycle 12, so the loop is four
+cycles and four credits keep one response a cycle flowing from a single bank. The top's own responses go into an eight-entry queue, which
 can take up to three in a cycle: a decision answer (``dec_rsp_valid``), a
 configuration answer and a release acknowledge (status 0).
 
@@ -239,17 +278,21 @@ three cycles after the pin. Storage that is always written before it is read
 The three link-up outputs are one register, loaded from the tag's ``ready``.
 While it is low the top ignores ``req_valid``, ``mem_rsp_valid`` and every
 credit input, and holds its link credit counters at zero. When it rises the top
-sends 8 pulses on ``req_credit`` and 4 on ``mem_rsp_credit``, one a cycle. Later
-commits, fill releases and dropped fills add to the pulses still owed.
+sends 8 pulses on ``req_credit`` and 4 on ``mem_rsp_credit``, one a cycle.
+
+A commit in cycle 4 sends its ``req_credit`` pulse in cycle 5, straight from the
+decision. A commit that meets a pulse still owed sends its pulse in its place
+and leaves the owed count as it was. Fill releases and dropped fills add to the
+owed ``mem_rsp_credit`` pulses, which leave one cycle later than that.
 
 Clock gating and scan
 ---------------------
 
 Wide registers that load under an enable sit behind ``clock_gate``, with
 ``scan_en`` as the test enable: the capture registers, ingress entries, S1, the
-MSHR addresses, write-back and fill buffer entries, the memory request register,
-the S2 skids and queue, and the response output register. There are 61 clock
-gates.
+MSHR addresses, write-back and fill buffer entries, the send stage, the memory
+request register, the S2 skids and queue, and the response output register.
+There are 70 clock gates.
 
 ``scan_out[11:0]`` is tied low until the flow stitches the top's chains.
 ``scan_in`` and ``scan_out`` bits 17 to 12 go to ``u_tag``, and bits 23 to 18,
@@ -262,7 +305,7 @@ The top was synthesized alone with Yosys onto the ASAP7 RVT slow-corner
 libraries, with the partitions and the clock gate cell as black boxes. These
 are first figures without placement or wires. The unit rows come from a run
 that keeps the hierarchy, so they add up to a little more than the flat total.
-The cell counts include the flops and the 61 clock gates.
+The cell counts include the flops and the 70 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -271,43 +314,36 @@ The cell counts include the flops and the 61 clock gates.
      - Cells
      - Flops
    * - Memory port
-     - 20,999
-     - 5,953
+     - 11,170
+     - 6,251
    * - Station S2
-     - 6,970
-     - 2,850
+     - 10,101
+     - 5,039
    * - Ingress
      - 4,842
      - 3,093
-   * - Configuration decoder
-     - 1,295
-     - 197
    * - Station S1
      - 1,260
      - 415
+   * - Configuration decoder
+     - 1,238
+     - 217
    * - Other units
-     - 638
+     - 628
      - 319
    * - Top level
-     - 35,283
-     - 12,619
+     - 27,893
+     - 15,126
 
-The top is well above the plan's 13,000 cells, though inside the
-specification's bound of 1.5 times that for synthesis. Most of the excess is in
-the write-back buffer. Any bank can write any of its 12 entries, so each of the
-3,504 stored bits needs a four-way input mux (roughly 10,000 cells). If the tag
-gave each bank its own three entries, the mux would go away. That would change
-the contract in *Partition interfaces*, and a single bank could then hold only
-three write-backs.
+The top is still above the plan's 13,000 cells, though inside the
+specification's bound of 1.5 times that for synthesis. Most of it is storage.
+The write-back buffer (3,504 bits), the S2 skids (4,352 bits) and the ingress
+entries (2,728 bits) make up about 70% of the flops.
 
-A first static timing run on this netlist (no wires, ideal clocks) left these
-paths over the 943 ps period at the slow corner:
-
-* the saturating error counters, whose incrementer carry is mapped as a chain
-  (about 175 ps over)
-* the write-back pick and the memory request register, through the select of
-  the 292-bit send mux (about 170 ps over)
-
-The issue mux, the S1 data mux and the S2 arbiter met the period in that run,
-but the S1 and S2 buses cross the spine, and their wire delay has not been
-measured yet.
+Static timing on the flat netlist (no wires, ideal clocks, 28 ps uncertainty)
+meets the 943 ps period at the slow corner with 171 ps of slack, or 135 ps
+with a 5% late derate. The worst path runs from the read queue head through the
+MSHR address mux into ``mem_req_addr``. With the derate, the error counters
+have 280 ps of slack, and the write-back paths into ``wb_next``, the send stage
+and ``mem_req_data`` have 280 ps or more. The S1 and S2 buses cross the spine, and
+their wire delay has not been measured yet.

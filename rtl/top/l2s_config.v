@@ -1,8 +1,9 @@
 // Configuration decoder. An access is registered from the decision in cycle 5,
 // where it reads or writes its register and hands its answer to S2. The error
-// registers log every bank output marked corrected or uncorrectable one cycle
-// after it leaves the bank, and the injection mask is bypassed to S1 in the
-// cycle it is written, so the next data write cannot miss it.
+// log registers every bank output marked corrected or uncorrectable one cycle
+// after it leaves the bank, and the counters add it a cycle later. The
+// injection mask is bypassed to S1 in the cycle it is written, so the next
+// data write cannot miss it.
 module l2s_config (
     input          clk,
     input          rst_n,
@@ -125,70 +126,41 @@ module l2s_config (
     end
 
     // Error counters
-    // A write in the same cycle as a logged error loads the written value plus
-    // the new errors, so no error is lost to the write. At most four errors
-    // arrive a cycle, so the add is a three-bit add followed by an incrementer
-    // of the upper bits. The incrementer's carry is built from four-bit groups
-    // to keep synthesis from mapping it as a ripple chain.
-    reg [31:0] corrected_count;
-    reg [31:0] uncorrectable_count;
-
-    // The written value and the held count are summed side by side, and the
-    // write only selects between the sums.
-    wire [31:0] corrected_held = saturating_add(corrected_count, log_corrected);
-    wire [31:0] corrected_written = saturating_add(write_data, log_corrected);
-    wire [31:0] uncorrectable_held = saturating_add(uncorrectable_count, log_uncorrectable);
-    wire [31:0] uncorrectable_written = saturating_add(write_data, log_uncorrectable);
+    // Each count is held one more cycle before it is added. A write then only
+    // loads the counter, and the errors logged in the cycle of the write are
+    // added to the written value in the next cycle.
+    reg [2:0]   corrected_add;
+    reg [2:0]   uncorrectable_add;
+    wire [31:0] corrected_count;
+    wire [31:0] uncorrectable_count;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            corrected_count <= 32'd0;
-            uncorrectable_count <= 32'd0;
+            corrected_add <= 3'd0;
+            uncorrectable_add <= 3'd0;
         end else begin
-            corrected_count <= (write && access_index == 5'd2) ? corrected_written : corrected_held;
-            uncorrectable_count <= (write && access_index == 5'd3) ? uncorrectable_written : uncorrectable_held;
+            corrected_add <= log_corrected;
+            uncorrectable_add <= log_uncorrectable;
         end
     end
 
-    function [31:0] saturating_add;
-        input [31:0] base;
-        input [2:0]  count;
-        reg   [3:0]  low;
-        reg   [31:0] upper;
-        reg   [7:0]  group_ones;
-        reg   [7:0]  groups_below;
-        reg   [28:0] ones_below;
-        integer group;
-        integer bit_index;
-        begin
-            low = {1'b0, base[2:0]} + {1'b0, count};
-            upper = {3'b111, base[31:3]};
-            for (group = 0; group < 8; group = group + 1) begin
-                group_ones[group] = &upper[4*group+:4];
-            end
-            groups_below[0] = 1'b1;
-            groups_below[1] = group_ones[0];
-            groups_below[2] = &group_ones[1:0];
-            groups_below[3] = &group_ones[2:0];
-            groups_below[4] = &group_ones[3:0];
-            groups_below[5] = &group_ones[4:0];
-            groups_below[6] = &group_ones[5:0];
-            groups_below[7] = &group_ones[6:0];
-            for (bit_index = 0; bit_index < 29; bit_index = bit_index + 1) begin
-                case (bit_index % 4)
-                    0: ones_below[bit_index] = groups_below[bit_index/4];
-                    1: ones_below[bit_index] = groups_below[bit_index/4] & upper[bit_index-1];
-                    2: ones_below[bit_index] = groups_below[bit_index/4] & upper[bit_index-1] & upper[bit_index-2];
-                    default: ones_below[bit_index] = groups_below[bit_index/4] & upper[bit_index-1] & upper[bit_index-2] & upper[bit_index-3];
-                endcase
-            end
-            if (low[3] && groups_below[7] && group_ones[7]) begin
-                saturating_add = 32'hFFFFFFFF;
-            end else begin
-                saturating_add = {base[31:3] ^ ({29{low[3]}} & ones_below[28:0]), low[2:0]};
-            end
-        end
-    endfunction
+    l2s_error_counter u_corrected (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .add        (corrected_add),
+        .write      (write & (access_index == 5'd2)),
+        .write_data (write_data),
+        .count      (corrected_count)
+    );
+
+    l2s_error_counter u_uncorrectable (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .add        (uncorrectable_add),
+        .write      (write & (access_index == 5'd3)),
+        .write_data (write_data),
+        .count      (uncorrectable_count)
+    );
 
     // Error address
     // An error logged in the cycle of a clearing write is kept.

@@ -1,8 +1,8 @@
 // Issue mux and the reservation counters. One operation a cycle goes to the
 // tag: an urgent claim, then a fill, then a claim refused for eight cycles,
-// then the ingress candidate, then a normal claim. Every issue takes one
-// response credit and one slot in each bank, and nothing is issued without all
-// five. The set bits of iss_addr feed the tag memories directly, so their mux
+// then the ingress candidate, then a normal claim. Every issue takes one slot
+// in each bank, and ingress requests and urgent claims also take a response
+// credit. The set bits of iss_addr feed the tag memories directly, so their mux
 // is selected from registers only.
 module l2s_issue (
     input         clk,
@@ -37,21 +37,25 @@ module l2s_issue (
     reg [3:0] bank_slots [0:3];
     reg [3:0] claim_wait;
     reg [2:0] fill_history;
-    reg [2:0] uncounted;
+    reg [2:0] reserved;
 
     // Room for one more operation
     wire slots_free = (bank_slots[0] != 4'd0) & (bank_slots[1] != 4'd0) & (bank_slots[2] != 4'd0) & (bank_slots[3] != 4'd0);
-    wire credit_free = (rsp_credits != 6'd0) | ~link_up;
-    wire room = slots_free & credit_free;
+    wire credit_free = rsp_credits != 6'd0;
 
     // Priority
+    // An ingress request without a credit steps aside, so a normal claim
+    // behind it never waits for the consumer. An urgent claim keeps its place
+    // and holds back everything below it until a credit comes.
     wire fill_ready = fill_valid & (fill_history == 3'd0);
     wire claim_starved = claim & (claim_wait == 4'd8);
-    wire ingress_ready = ingress_valid & ~stall & ~rewind;
+    wire ingress_ready = ingress_valid & ~stall & ~rewind & credit_free;
     wire pick_fill = ~claim_urgent & fill_ready;
     wire pick_ingress = ~claim_urgent & ~fill_ready & ~claim_starved & ingress_ready;
     wire pick_claim = claim_urgent | (~fill_ready & ~ingress_ready & claim) | (~fill_ready & claim_starved);
+    wire room = slots_free & (credit_free | ~claim_urgent);
     wire issue = room & (pick_fill | pick_ingress | pick_claim);
+    wire reserve = room & (claim_urgent | pick_ingress);
 
     assign iss_valid = issue;
     assign iss_source = {~pick_fill & ~pick_ingress, pick_fill};
@@ -63,15 +67,15 @@ module l2s_issue (
     assign iss_addr = fill_ready ? fill_addr : ingress_addr;
 
     // Response credits
-    // Claims issued while the link is down (the array clear) take no credit,
-    // so their returns three cycles later, at the decision, are not counted.
-    wire credit_return = dec_rsp_return & ~uncounted[2];
+    // The tag may return a credit for any operation, so a return counts only
+    // if the operation at the decision, issued three cycles earlier, took one.
+    wire credit_return = dec_rsp_return & reserved[2];
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            uncounted <= 3'd0;
+            reserved <= 3'd0;
         end else begin
-            uncounted <= {uncounted[1:0], issue & ~link_up};
+            reserved <= {reserved[1:0], reserve};
         end
     end
 
@@ -85,7 +89,7 @@ module l2s_issue (
         if (!rst_n || !link_up) begin
             rsp_credits <= 6'd0;
         end else begin
-            rsp_credits <= issue ? credits_taken : credits_kept;
+            rsp_credits <= reserve ? credits_taken : credits_kept;
         end
     end
 

@@ -31,13 +31,17 @@ module l2s_link (
     end
 
     // Request credits
+    // A commit sends its pulse straight from the decision, so the credit
+    // leaves in cycle 5. Only pulses that meet a busy cycle wait in req_owed.
+    wire req_pulse = commit | req_send;
+
     always @(posedge clk) begin
         if (!rst_n || !ready) begin
             req_owed <= 4'd0;
         end else if (rise) begin
             req_owed <= 4'd8;
         end else begin
-            req_owed <= req_owed + {3'd0, commit} - {3'd0, req_send};
+            req_owed <= req_owed - {3'd0, req_send & ~commit};
         end
     end
 
@@ -45,7 +49,7 @@ module l2s_link (
         if (!rst_n) begin
             req_credit_q <= 1'b0;
         end else begin
-            req_credit_q <= req_send;
+            req_credit_q <= req_pulse;
         end
     end
 

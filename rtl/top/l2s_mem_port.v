@@ -1,7 +1,8 @@
 // Memory port. Miss reads wait in a queue of MSHR numbers, and each MSHR's
 // sector address is kept until its fill returns. Write-backs land in the buffer
-// entry named by out_wb_entry, up to four in a cycle. One request leaves a cycle
-// while a memory credit is held, alternating between reads and write-backs.
+// entry named by out_wb_entry, each bank in its own three entries. One request
+// leaves a cycle while a memory credit is held, alternating between reads and
+// write-backs.
 // Fills of the current generation are kept in a four-entry fill buffer and
 // offered to the issue mux in arrival order.
 module l2s_mem_port (
@@ -143,31 +144,30 @@ module l2s_mem_port (
     wire [3:0] read_mshr = read_queue[read_head];
 
     // Write-back buffer
-    wire [11:0]  wb_pending;
+    // Entries 3b to 3b+2 belong to bank b, so each entry is written from its
+    // own bank's bus without a mux.
     wire [11:0]  wb_write;
     wire [255:0] wb_data [0:11];
     wire [34:0]  wb_addr [0:11];
     wire [11:0]  wb_poison;
-    wire         send_wb;
+    reg  [11:0]  wb_waiting;
+    reg  [11:0]  wb_pick;
     reg  [11:0]  wb_next;
     reg  [3:0]   wb_next_index;
-    wire [11:0]  wb_sent = {12{send_wb}} & wb_next;
+    reg          wb_next_valid;
+    wire         wb_load_next;
+    wire         wb_move;
 
     genvar entry;
     generate
         for (entry = 0; entry < 12; entry = entry + 1) begin : g_wb
+            localparam BANK = entry / 3;
             wire entry_clk;
-            wire [3:0] hit;
             reg [255:0] data;
             reg [34:0] addr;
             reg poison;
-            reg pending;
 
-            assign hit[0] = bank_valid[0] & bank_dest[0] & (bank_wb_entry[3:0] == entry);
-            assign hit[1] = bank_valid[1] & bank_dest[1] & (bank_wb_entry[7:4] == entry);
-            assign hit[2] = bank_valid[2] & bank_dest[2] & (bank_wb_entry[11:8] == entry);
-            assign hit[3] = bank_valid[3] & bank_dest[3] & (bank_wb_entry[15:12] == entry);
-            assign wb_write[entry] = |hit;
+            assign wb_write[entry] = bank_valid[BANK] & bank_dest[BANK] & (bank_wb_entry[4*BANK+3:4*BANK] == entry);
 
             clock_gate u_gate (
                 .clk       (clk),
@@ -176,12 +176,10 @@ module l2s_mem_port (
                 .gated_clk (entry_clk)
             );
 
-            // The tag hands each entry to one bank at a time, so the hits are
-            // one-hot and an AND-OR mux is enough.
             always @(posedge entry_clk) begin
-                data <= ({256{hit[0]}} & bank_data[255:0]) | ({256{hit[1]}} & bank_data[511:256]) | ({256{hit[2]}} & bank_data[767:512]) | ({256{hit[3]}} & bank_data[1023:768]);
-                addr <= ({35{hit[0]}} & bank_addr[34:0]) | ({35{hit[1]}} & bank_addr[69:35]) | ({35{hit[2]}} & bank_addr[104:70]) | ({35{hit[3]}} & bank_addr[139:105]);
-                poison <= (hit[0] & (bank_status[1:0] == 2'd2)) | (hit[1] & (bank_status[3:2] == 2'd2)) | (hit[2] & (bank_status[5:4] == 2'd2)) | (hit[3] & (bank_status[7:6] == 2'd2));
+                data <= bank_data[256*BANK+255:256*BANK];
+                addr <= bank_addr[35*BANK+34:35*BANK];
+                poison <= bank_status[2*BANK+1:2*BANK] == 2'd2;
             end
 
             assign wb_data[entry] = data;
@@ -190,107 +188,126 @@ module l2s_mem_port (
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    pending <= 1'b0;
+                    wb_waiting[entry] <= 1'b0;
                 end else if (wb_write[entry]) begin
-                    pending <= 1'b1;
-                end else if (wb_sent[entry]) begin
-                    pending <= 1'b0;
+                    wb_waiting[entry] <= 1'b1;
+                end else if (wb_load_next && wb_pick[entry]) begin
+                    wb_waiting[entry] <= 1'b0;
                 end
             end
-
-            assign wb_pending[entry] = pending;
         end
     endgenerate
 
     // Write-back round robin
-    // The next write-back is picked a cycle ahead from registered state and
-    // held one-hot, because its select fans out to every bit of the send mux.
-    // Both outcomes of this cycle's send are worked out in parallel, and the
-    // send only chooses between them. A new entry can leave two cycles after
-    // it lands.
-    reg  [3:0]  wb_pointer;
-    reg  [11:0] pick_after_send;
-    reg  [3:0]  pick_after_send_index;
-    reg  [11:0] pick_fresh;
-    reg  [3:0]  pick_fresh_index;
+    // A waiting entry goes through two registers on its way out. wb_next holds
+    // the one picked, one-hot because it selects every bit of the 12-way mux
+    // into the send stage, and the send stage feeds the request register
+    // through a two-way mux. An entry stops waiting once it is picked, so the
+    // pick never looks at the heavily loaded wb_next flops.
+    reg  [3:0] wb_pointer;
+    reg  [3:0] wb_pick_index;
     integer index;
-    integer send_index;
+    integer move_index;
     integer free_index;
 
-    wire [11:0] pending_after_send = wb_pending & ~wb_next;
-    wire [3:0]  pointer_after_send = (wb_next_index == 4'd11) ? 4'd0 : wb_next_index + 4'd1;
-
     always @(*) begin
-        pick_after_send = 12'd0;
-        pick_after_send_index = 4'd0;
-        pick_fresh = 12'd0;
-        pick_fresh_index = 4'd0;
+        wb_pick = 12'd0;
+        wb_pick_index = 4'd0;
         for (index = 11; index >= 0; index = index - 1) begin
-            if (pending_after_send[index]) begin
-                pick_after_send = 12'd1 << index;
-                pick_after_send_index = index[3:0];
-            end
-            if (wb_pending[index]) begin
-                pick_fresh = 12'd1 << index;
-                pick_fresh_index = index[3:0];
+            if (wb_waiting[index]) begin
+                wb_pick = 12'd1 << index;
+                wb_pick_index = index[3:0];
             end
         end
         for (index = 11; index >= 0; index = index - 1) begin
-            if (pending_after_send[index] && index[3:0] >= pointer_after_send) begin
-                pick_after_send = 12'd1 << index;
-                pick_after_send_index = index[3:0];
-            end
-            if (wb_pending[index] && index[3:0] >= wb_pointer) begin
-                pick_fresh = 12'd1 << index;
-                pick_fresh_index = index[3:0];
+            if (wb_waiting[index] && index[3:0] >= wb_pointer) begin
+                wb_pick = 12'd1 << index;
+                wb_pick_index = index[3:0];
             end
         end
     end
+
+    assign wb_load_next = ~wb_next_valid | wb_move;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             wb_pointer <= 4'd0;
             wb_next <= 12'd0;
             wb_next_index <= 4'd0;
-        end else if (send_wb) begin
-            wb_pointer <= pointer_after_send;
-            wb_next <= pick_after_send;
-            wb_next_index <= pick_after_send_index;
-        end else if (wb_next == 12'd0) begin
-            wb_next <= pick_fresh;
-            wb_next_index <= pick_fresh_index;
+            wb_next_valid <= 1'b0;
+        end else if (wb_load_next) begin
+            wb_next <= wb_pick;
+            wb_next_index <= wb_pick_index;
+            wb_next_valid <= |wb_waiting;
+            if (|wb_waiting) begin
+                wb_pointer <= (wb_pick_index == 4'd11) ? 4'd0 : wb_pick_index + 4'd1;
+            end
         end
     end
 
-    reg [255:0] wb_send_data;
-    reg [34:0]  wb_send_addr;
-    reg         wb_send_poison;
+    // Send stage
+    wire         send_wb;
+    wire         stage_clk;
+    reg          stage_valid;
+    reg  [255:0] stage_data;
+    reg  [34:0]  stage_addr;
+    reg          stage_poison;
+    reg  [3:0]   stage_entry;
+    reg  [255:0] move_data;
+    reg  [34:0]  move_addr;
+    reg          move_poison;
+
+    assign wb_move = wb_next_valid & (~stage_valid | send_wb);
 
     always @(*) begin
-        wb_send_data = 256'd0;
-        wb_send_addr = 35'd0;
-        wb_send_poison = 1'b0;
-        for (send_index = 0; send_index < 12; send_index = send_index + 1) begin
-            wb_send_data = wb_send_data | ({256{wb_next[send_index]}} & wb_data[send_index]);
-            wb_send_addr = wb_send_addr | ({35{wb_next[send_index]}} & wb_addr[send_index]);
-            wb_send_poison = wb_send_poison | (wb_next[send_index] & wb_poison[send_index]);
+        move_data = 256'd0;
+        move_addr = 35'd0;
+        move_poison = 1'b0;
+        for (move_index = 0; move_index < 12; move_index = move_index + 1) begin
+            move_data = move_data | ({256{wb_next[move_index]}} & wb_data[move_index]);
+            move_addr = move_addr | ({35{wb_next[move_index]}} & wb_addr[move_index]);
+            move_poison = move_poison | (wb_next[move_index] & wb_poison[move_index]);
         end
+    end
+
+    clock_gate u_stage_gate (
+        .clk       (clk),
+        .enable    (wb_move),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage_valid <= 1'b0;
+        end else begin
+            stage_valid <= wb_move | (stage_valid & ~send_wb);
+        end
+    end
+
+    always @(posedge stage_clk) begin
+        stage_data <= move_data;
+        stage_addr <= move_addr;
+        stage_poison <= move_poison;
+        stage_entry <= wb_next_index;
     end
 
     // Request select
+    // choose_read comes from registers alone and steers the wide request mux.
+    // The credit check only enables the request register.
     reg  last_read;
     wire read_waiting = read_count != 5'd0;
-    wire wb_waiting = |wb_next;
+    wire choose_read = read_waiting & (~stage_valid | ~last_read);
 
-    assign send = link_up & (credits != 6'd0) & (read_waiting | wb_waiting);
-    assign send_read = send & read_waiting & (~wb_waiting | ~last_read);
-    assign send_wb = send & ~send_read;
+    assign send = link_up & (credits != 6'd0) & (read_waiting | stage_valid);
+    assign send_read = send & choose_read;
+    assign send_wb = send & ~choose_read;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             last_read <= 1'b0;
         end else if (send) begin
-            last_read <= send_read;
+            last_read <= choose_read;
         end
     end
 
@@ -323,12 +340,12 @@ module l2s_mem_port (
     end
 
     always @(posedge request_clk) begin
-        request_write <= send_wb;
-        request_id <= send_wb ? 5'd0 : {generation, read_mshr};
-        request_addr <= send_wb ? wb_send_addr : mshr_addr[read_mshr];
-        request_poison <= send_wb & wb_send_poison;
-        request_data <= send_wb ? wb_send_data : 256'd0;
-        sent_entry <= wb_next_index;
+        request_write <= ~choose_read;
+        request_id <= choose_read ? {generation, read_mshr} : 5'd0;
+        request_addr <= choose_read ? mshr_addr[read_mshr] : stage_addr;
+        request_poison <= ~choose_read & stage_poison;
+        request_data <= choose_read ? 256'd0 : stage_data;
+        sent_entry <= stage_entry;
     end
 
     assign mem_req_valid = request_valid;

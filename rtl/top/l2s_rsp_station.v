@@ -1,4 +1,4 @@
-// Station S2. Each bank's responses land in a two-entry skid in cycle 10, and
+// Station S2. Each bank's responses land in a four-entry skid in cycle 10, and
 // the top's own responses (decision answers, configuration answers and release
 // acknowledges) in an eight-entry queue that takes up to three in a cycle. One
 // response a cycle is chosen for the output register: the banks in round robin
@@ -47,14 +47,14 @@ module l2s_rsp_station (
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_skid
             wire push = bank_valid[bank] & ~bank_dest[bank];
-            reg         write_pointer;
-            reg         read_pointer;
-            reg [1:0]   count;
-            wire [1:0]  entry_status [0:1];
-            wire [13:0] entry_id [0:1];
-            wire [255:0] entry_data [0:1];
+            reg [1:0]   write_pointer;
+            reg [1:0]   read_pointer;
+            reg [2:0]   count;
+            wire [1:0]  entry_status [0:3];
+            wire [13:0] entry_id [0:3];
+            wire [255:0] entry_data [0:3];
 
-            for (entry = 0; entry < 2; entry = entry + 1) begin : g_entry
+            for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
                 wire entry_clk;
                 reg [1:0]   status;
                 reg [13:0]  id;
@@ -80,34 +80,34 @@ module l2s_rsp_station (
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    write_pointer <= 1'b0;
-                    read_pointer <= 1'b0;
-                    count <= 2'd0;
+                    write_pointer <= 2'd0;
+                    read_pointer <= 2'd0;
+                    count <= 3'd0;
                 end else begin
-                    write_pointer <= write_pointer ^ push;
-                    read_pointer <= read_pointer ^ skid_pop[bank];
-                    count <= count + {1'b0, push} - {1'b0, skid_pop[bank]};
+                    write_pointer <= write_pointer + {1'b0, push};
+                    read_pointer <= read_pointer + {1'b0, skid_pop[bank]};
+                    count <= count + {2'd0, push} - {2'd0, skid_pop[bank]};
                 end
             end
 
-            assign skid_ready[bank] = count != 2'd0;
+            assign skid_ready[bank] = count != 3'd0;
             assign skid_status[bank] = entry_status[read_pointer];
             assign skid_id[bank] = entry_id[read_pointer];
             assign skid_data[bank] = entry_data[read_pointer];
         end
     endgenerate
 
-    // Bank credits, two after reset
-    reg [1:0] initial_credits;
+    // Bank credits, four after reset
+    reg [2:0] initial_credits;
     reg [3:0] credit_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            initial_credits <= 2'd2;
+            initial_credits <= 3'd4;
             credit_q <= 4'd0;
         end else begin
-            initial_credits <= initial_credits - {1'b0, initial_credits != 2'd0};
-            credit_q <= skid_pop | {4{initial_credits != 2'd0}};
+            initial_credits <= initial_credits - {2'd0, initial_credits != 3'd0};
+            credit_q <= skid_pop | {4{initial_credits != 3'd0}};
         end
     end
 
