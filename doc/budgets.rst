@@ -1,0 +1,202 @@
+Partition port budgets
+======================
+
+The slice is built in two levels, so every signal between the top and a
+partition crosses a pin that each level times on its own. We give each such pin
+a budget: the input or output delay that the partition's constraints state, and
+that the top must honour in its own timing. This page derives the budgets from
+the read-hit pipeline stations. The constraint files are
+``flow/sdc/LEVEL.MODE.sdc`` for the levels ``brant_l2s``, ``l2s_tag`` and
+``l2s_bank`` and the modes ``func`` and ``shift``.
+
+Cycle and shares
+----------------
+
+The clock is ``clk`` at 943 ps with 28 ps of setup uncertainty, so a path from
+register to register has 915 ps at SS. Port delays count from the mean clock
+arrival at the registers (``at_mean_arrival clk``), both before and after the
+clock tree, so the budgets need no correction for insertion delay.
+
+Every partition output is driven by a register, and every partition input goes
+straight into a register on the partition side, with the one exception below.
+A registered boundary therefore leaves the partition only a short path: from the
+pin through an input buffer and a few fanout buffers to the flop's D pin, or
+from the flop's clock through QN, an inverter and an output buffer that drives
+the pin. We give that path 250 ps, which covers a DFFHQN or SDFH clock-to-QN of
+about 100 ps at SS with a short net, the output buffer into 10 fF (about 60 ps),
+the 5% derate and room to place the register a few tens of microns from its pin.
+The top keeps the rest of the cycle for the register in its station and the wire
+across the slice:
+
+    delay = 943 ps - 28 ps - 250 ps = 665 ps
+
+For example, a bank's ``cmd_data[17]`` leaves station S1 in the spine in cycle
+5. The top must bring it to the bank's pin within 665 ps of the clock, and the
+bank must capture it in its input register within the remaining 250 ps.
+
+Scan ports are the exception among the registered ones. A partition's
+``scan_in`` and ``scan_out`` are wired straight to the slice's test pins, with no
+register at the top, so they carry the specification's 470 ps for those pins
+plus about 100 ps of wire across the top:
+
+    delay = 470 ps + 100 ps = 570 ps
+
+which leaves the partition 345 ps from its last scan flop to ``scan_out``, or
+from ``scan_in`` to its first one.
+
+The far end of the top's share is the write-back path from bank 1 to the memory
+port at the west end of the spine, about 400 um of wire. It fits in 665 ps only
+with buffering along the spine, so the top's floorplan keeps the spine free for
+those repeaters.
+
+Tag read address
+----------------
+
+The ingress issue mux drives the set (``iss_addr[8:2]``) and ``iss_source``
+straight into the read address of the nine register files, so the memories read
+in cycle 1. Inside the tag the path runs from the pin through the mux that
+chooses between the issue and the tag's own walker address, then a buffer tree
+to nine macros across the tag, to the macros' 50 ps setup (55 ps with the 10%
+derate). We estimate about 200 ps for it. At the top the path starts at the
+ingress capture register (about 100 ps to QN), passes the issue mux with its
+priority select (about 150 ps) and crosses from the ingress region to the tag's
+south edge (about 60 ps). The 915 ps less both estimates leaves about 400 ps,
+which we split evenly:
+
+    delay = 100 ps + 150 ps + 60 ps + 200 ps = 510 ps, rounded to 500 ps
+
+so the tag keeps 415 ps for its side.
+
+The tag's ``claim``, ``claim_urgent`` and ``stall`` are registered in the tag,
+but they select the issue mux in the same cycle, and the mux's output returns to
+the tag as ``iss_source`` with its 500 ps budget. The tag must therefore present
+them early: we give it 200 ps from the clock (an output delay of 715 ps), which
+leaves the top 300 ps for the select logic and both wires.
+
+Budgets
+-------
+
+All minimum delays are 0 ps, so hold at every partition input is fixed inside
+the partition. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 10 fF, as at the
+slice's own pins, and the clock port has the same driver except in the timing
+views (see below).
+
+.. list-table:: ``l2s_bank``, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Other end
+     - Delay (ps)
+     - Partition's share (ps)
+   * - ``cmd_*``
+     - in
+     - station S1 in the spine
+     - 665
+     - 250
+   * - ``out_credit``
+     - in
+     - station S2
+     - 665
+     - 250
+   * - ``rst_n``, ``scan_en``
+     - in
+     - the top's reset register and test pins
+     - 665
+     - 250
+   * - ``scan_in``
+     - in
+     - the slice's test pins
+     - 570
+     - 345
+   * - ``out_*``, ``cmd_slot_free``
+     - out
+     - station S2 and the memory port
+     - 665
+     - 250
+   * - ``scan_out``
+     - out
+     - the slice's test pins
+     - 570
+     - 345
+
+.. list-table:: ``l2s_tag``, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Other end
+     - Delay (ps)
+     - Partition's share (ps)
+   * - ``iss_addr[8:2]``, ``iss_source``
+     - in
+     - ingress issue mux
+     - 500
+     - 415
+   * - other ``iss_*``, ``wb_sent_*``
+     - in
+     - ingress issue register, memory port
+     - 665
+     - 250
+   * - ``rst_n``, ``scan_en``
+     - in
+     - the top's reset register and test pins
+     - 665
+     - 250
+   * - ``scan_in``
+     - in
+     - the slice's test pins
+     - 570
+     - 345
+   * - ``claim``, ``claim_urgent``, ``stall``
+     - out
+     - ingress issue mux
+     - 715
+     - 200
+   * - ``dec_*``, ``rel_ack_*``, ``ready``, ``epoch_*``, ``walk_active``, ``sweep_active``
+     - out
+     - station S1, the ingress, the memory port and the configuration decoder
+     - 665
+     - 250
+   * - ``scan_out``
+     - out
+     - the slice's test pins
+     - 570
+     - 345
+
+In the shift mode (``clk`` at 5.0 ns) every partition port has 2.5 ns in both
+directions. The slice's own test pins have the specification's 2.0 ns, and the
+top adds only wire between its scan pins and a partition's.
+
+The top's own pins carry the specification's budgets: 425 ps on the request
+link, 470 ps on the response link, 380 ps on the memory link and 470 ps on
+reset and test pins in the functional mode, and 2.0 ns on every pin in shift.
+
+Modes and exceptions
+--------------------
+
+The two modes differ only in the period and in ``scan_en``, which is held at 0
+by case analysis in ``func`` and at 1 in ``shift``. There are no other
+exceptions. The memories have a typical view only, so they carry a 10% derate
+each way on top of the 5% on every cell and net. At the top they are seen only
+in flat timing, since each partition's views already include it.
+
+The placement flow lifts the case analysis on ``scan_en`` while it repairs the
+design, because repair leaves a constant net unbuffered and ``scan_en`` reaches
+every scan flop. It is set again before the placed timing is reported.
+
+Timing views of a partition are written with ``::timing_view`` set to 1, which
+drops the driving cell on ``clk``. The model would otherwise add the driver's
+delay (about 25 ps) to every arc. The views are written in one session for each
+corner, so that the fast view does not get the slow clock-to-output.
+
+Checking the budgets
+--------------------
+
+``signoff run --early`` holds each level's SDC to its ``[[timing.port]]``
+entries. The partitions' entries follow the tables above. The entries for the
+scan ports (570 ps), and the tag's for ``iss_addr[8:2]`` and ``iss_source``
+(500 ps) and for ``claim``, ``claim_urgent`` and ``stall`` (715 ps), are listed
+before the catch-all entry so that they bind first.
+Whether the top meets its share is seen only in its own timing with the
+partitions' views, and in flat timing across both levels.

@@ -1,0 +1,296 @@
+Floorplan
+=========
+
+The slice is a rectangle about twice as wide as it is tall. Requests enter on
+the west edge and responses leave on the east edge, so data flows west to east
+along a spine of top-level logic that runs between two rows of banks. The west
+column holds the tag partition in its north half and the ingress region in its
+south half. Each bank faces the spine with its pins, and its memories stand in
+columns that face each other across narrow logic channels. The scripts in
+``flow/floorplan`` build each level from these rules and find every macro by
+its master and instance name, so the sizes below follow the netlist.
+
+The slice
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Holds
+   * - tag partition (``u_tag``)
+     - 70 wide, north-west
+     - lookup pipeline and the nine register files
+   * - ingress region
+     - 70 wide, south-west, below the spine
+     - request pins, ingress buffer and issue mux
+   * - banks 0 and 1 (``u_bank0``, ``u_bank1``)
+     - one bank each, north row
+     - bank 0 as built (R0), bank 1 mirrored (MY), pins south
+   * - banks 2 and 3 (``u_bank2``, ``u_bank3``)
+     - one bank each, south row
+     - bank 2 flipped (MX), bank 3 turned (R180), pins north
+   * - spine
+     - full width, 20 high
+     - configuration decoder, memory port, stations S1 and S2
+   * - channels
+     - 6 wide, west of each bank column
+     - plain channels between partitions
+   * - east strip
+     - 8 wide, full height
+     - response output register and response pins
+
+The die is as tall as two banks and the spine, and as wide as the west column,
+two bank columns with a 6 um channel before each, and the east strip. With banks
+of 194.8 x 100 um this gives 480.6 x 221.1 um, an outline of 2.17:1 (see
+`Sizes and utilization`_ for the banks' real height). The tag's
+height sets the ingress region's (the rest of the west column below the spine).
+Partition corners sit on the 0.048 um pitch of M4 and M5, so partition pins meet
+the top's tracks.
+
+The tag routes up to M6 and blocks it, so no top-level signal crosses the tag
+west to east. Horizontal top routes pass through the spine or the ingress
+region. Banks use nothing above M5, so the top runs its buses over them on M6
+and M7.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span
+   * - ``req_*``
+     - west
+     - M4
+     - ingress region and spine, below the tag
+   * - ``rsp_*``
+     - east
+     - M4
+     - full height of the east strip
+   * - ``mem_*``
+     - north
+     - M7
+     - above the tag and bank 0
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M7
+     - 30 um around the channel between the bank columns, ``clk`` in the middle
+
+The bank
+--------
+
+A bank holds each 64-bit word with its 8 check bits in 1024 rows, in four
+quarters of 256 rows. Each quarter is two ``fakeram_256x128`` macros (16.72 x
+84.0 um, bits 0 to 127 and bits 128 to 255) and one ``fakeram7_256x32`` macro
+(8.36 x 42.0 um, the check bits of all four words). All macro pins are on the
+left edge on M4, and the macros block M1 to M4.
+
+Bits 0 to 127 of all four quarters stand west of the check stack and bits 128
+to 255 east of it. Macros that hold the same bits face each other across a
+channel: the west macro of each pair is mirrored (MY) so its pins face east. The
+two quarters of a pair then share their write data in the channel, and their
+read data meets in a 2:1 mux there, so only one copy of each bit leaves the
+channel. The check macros stack two high, quarters 0 and 1 on the west and 2
+and 3 on the east, and also face each other. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Macros
+     - Orientation
+   * - 1
+     - ``g_quarter[0].u_low``
+     - MY
+   * - channel
+     - 8.64 um
+     -
+   * - 2, 3
+     - ``g_quarter[1].u_low``, ``g_quarter[2].u_low``
+     - R0, MY
+   * - channel
+     - 8.64 um
+     -
+   * - 4, 5
+     - ``g_quarter[3].u_low``, ``g_quarter[0..1].u_check``
+     - R0, MY
+   * - channel
+     - 8.64 um
+     -
+   * - 6, 7
+     - ``g_quarter[2..3].u_check``, ``g_quarter[0].u_high``
+     - R0, MY
+   * - channel
+     - 8.64 um
+     -
+   * - 8, 9
+     - ``g_quarter[1].u_high``, ``g_quarter[2].u_high``
+     - R0, MY
+   * - channel
+     - 8.64 um
+     -
+   * - 10
+     - ``g_quarter[3].u_high``
+     - R0
+
+Macros that stand back to back abut, since neither edge has pins. The macros
+sit against the north edge, and the strip below them holds the bank queue, the
+output register and the correction logic of each word, under the macros of its
+bits. Each 64-bit word's SEC-DED and merge logic is placed by the placer in the
+channels and the strip beside its macros.
+
+The channel width comes from the wires that leave it southwards: 128 write-data
+bits, 128 read-data bits after the mux, and about 12 address and control nets,
+some 270 in all. The vertical layers offer 48.6 tracks per micron (M3 at 0.036
+um and M5 at 0.048 um). Inside the 0.54 um keep-outs an 8.64 um channel has
+7.56 um, or 367 tracks, of which the M5 supply straps take about 8. The 270 nets
+then use three quarters of the tracks, and the cells' own M3 the rest. The
+channel is a whole number of sites (160) and of M5 tracks (180).
+
+The bank's pins are all on its south edge on M5. Bits 0 to 127 sit under the
+west half and 128 to 255 under the east half, with each bit's ``cmd_data`` and
+``out_data`` pins side by side and a byte enable after every eighth bit. Control
+pins, reset and scan sit under the check stack, with ``clk`` in the middle.
+
+The tag
+-------
+
+The tag holds nine ``fakeregfile_128x64`` macros (8.36 x 33.6 um) in three
+columns of three against its north edge. Every column is mirrored (MY), so its
+pins face the logic channel to its east. The west column holds register files 0
+to 2 and the middle one 3 to 5, so the tag and valid files (0 to 3) and the
+dirty and LRU file (4) share the two western channels with the compare logic.
+The timestamp files (5 to 8) face the middle and eastern channels. With a 70 um
+tag the three channels are 14.6 um wide.
+
+The tag's pins are all on its south edge on M5, which faces the ingress region
+and the spine. The issue port, claims, stall and write-back status sit in the
+west half, nearest the issue mux, ``clk`` in the middle, and the decision
+register, release acknowledge and epoch status in the east half, nearest
+station S1.
+
+Sizes and utilization
+---------------------
+
+Utilization is standard-cell area, taps included, over the core area less the
+macro area, on the final layout: 52% in the bank and 54% in the tag. The
+floorplan scripts size each partition for that target from its synthesized
+netlist:
+
+    free area = A x g / u
+
+where A is the synthesized cell area with every flop counted as its scan twin
+(an SDFH is 0.073 um2 larger than a DFFHQN), g is the growth from synthesis to
+the final layout, and u the target. The bank keeps its width and takes the
+height that gives this free area. The tag keeps its 70 um width and does the
+same, but never less than its macro columns and a 6 um strip.
+
+We take g = 1.25 from these estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addition
+     - Share of A
+   * - port buffers and electrical repair
+     - 10%
+   * - clock tree
+     - 2%
+   * - hold buffers on memory inputs (about five ``BUFx2`` an input, 50 ps of hold at every corner)
+     - 12%
+   * - margin
+     - 1%
+
+The bank's free area sets its height. The macro row must start on a multiple of
+2.16 um, the common multiple of the M4 pitch and the row height, so the macros'
+pins meet M4 tracks and the strip is whole rows. For example, the bank's first
+netlist had 18,293 cells with 7,812 flops, or 4,012 um2 with its scan flops. It
+needs 4,012 x 1.25 / 0.52 = 9,644 um2 of free area. With the 193.7 um core
+width and 12,640 um2 of macros the core is then 115.0 um tall, the strip 31.9 um
+after rounding, and the die 194.8 x 117.2 um. The tag's first netlist (14,098
+cells, 3,392 flops, 2,372 um2) gives 70.0 x 117.5 um in the same way.
+
+The plan's bank of about 192 x 100 um leaves 6,520 um2 of free area, which holds
+only 2,710 um2 of synthesized cells at these figures, and the plan's 70 x 110 um
+tag holds about 2,150 um2. Both estimates rest on the growth allowance, which is
+checked once the partitions have their clock trees and hold repair. With the
+first netlists the slice becomes 480.7 x 255.7 um (1.88:1), since a taller bank
+makes the slice taller by twice the difference.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rails
+     - Straps
+     - Supply pins
+     - Macros
+   * - ``l2s_bank``
+     - M1, M2 every row
+     - M5, 0.12 um every 5.4 um
+     - M5 straps
+     - M4 bars joined to the M5 straps that cross them
+   * - ``l2s_tag``
+     - M1, M2 every row
+     - M5 as the bank, M6 0.288 um every 5.4 um
+     - M6 straps
+     - M4 bars joined to the M5 straps
+   * - ``brant_l2s``
+     - M1, M2 in the ingress region, spine and strips
+     - M5 in the same regions, M8 and M9 1.6 um every 16 um
+     - M8 and M9 straps
+     - banks joined from M8 down to their M5 straps, tag through M7 straps
+
+M8 runs west to east and M9 north to south. Over the banks M8 crosses the
+banks' M5 straps and drops onto them through via stacks, which take a few M6
+and M7 tracks from the top's buses. The tag's M6 straps run the same way as M8,
+so the top lays M7 straps (0.544 um every 5.4 um) over the tag that cross both.
+Via arrays between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9
+of 0.114 um, because the default arrays break the kit's cut spacing. The kit
+gives M8 and M9 no resistance, so the top's grid script sets the extraction
+rules' values (8.4e-3 and 8.9e-3 ohm a square).
+
+The specification's static drop is 3% a rail. We share it as 1% in each
+partition and 2% at the top, with 3 mW for each 256x128 memory and 1 mW for
+each 256x32 or 128x64 memory.
+
+Checks
+------
+
+``tests/floorplan_check/check.tcl`` reads a placed database and the level's
+settings file, and holds them to these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Rule
+   * - utilization
+     - 52% (bank) or 54% (tag) at most, and at most 10 points below before the clock tree and hold repair
+   * - keep-outs
+     - no cell within 0.54 um of a macro, judged once the cells are on their sites
+   * - macro orientation
+     - R0, MY, MX or R180 only, each macro's pins facing a channel of at least 2 um, and two macros in one
+       channel of 12 um or less facing each other
+   * - pin sides
+     - bank: south; tag: south or east; slice: requests west, responses east, memory north, the rest south
+   * - routing layers
+     - pins and settings at or below M5 (bank), M6 (tag) or M7 (slice); supply at or below M5, M6 or M9
+   * - outline
+     - slice between 1.8:1 and 2.4:1
+   * - channels
+     - at the slice, gaps between partitions of at most 12 um
+   * - scan
+     - no flop without scan; chains either all open or all stitched, at most 1,200 flops a chain
+
+It runs from the repository root:
+
+    LEVEL=l2s_bank ODB=build/l2s_bank/4_place.odb openroad -exit tests/floorplan_check/check.tcl
+
+``tests/cases/floorplan_bad_settings.tcl`` is a settings file that routes the
+bank to M6 and aims at 60%. Given as ``SETTINGS``, it must make the check fail.

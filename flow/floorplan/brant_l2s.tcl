@@ -1,0 +1,95 @@
+# Slice floorplan: tag and ingress in the west column, two rows of banks either side of the spine, east strip
+
+set margin $settings(core_margin)
+set spine  $settings(spine)
+set gap    $settings(channel)
+
+# Partition sizes from their abstracts
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+lassign [master_size l2s_bank] bank_width bank_height
+lassign [master_size l2s_tag] tag_width tag_height
+
+# Die and rows
+# The rows of banks and the spine set the height. The width is the west column, both bank columns with a plain
+# channel before each, and the east strip.
+set die_height [expr {2 * ($bank_height + $margin) + $spine}]
+set die_width  [expr {2 * $margin + $tag_width + 2 * ($gap + $bank_width) + $settings(east_strip)}]
+set die_width  [expr {0.054 * ceil($die_width / 0.054)}]
+set die_height [expr {0.27 * ceil($die_height / 0.27)}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "slice: die %.2f x %.2f um, spine %.2f um, ingress region %.2f um high" \
+    $die_width $die_height $spine [expr {$die_height - $tag_height - $spine}]]
+
+# Partitions
+# Banks face the spine with their pins: the north row as built and mirrored (R0, MY), the south row flipped (MX,
+# R180). Each corner is put on the 0.048 um pitch of M4 and M5, so partition pins stay on the top's tracks.
+proc snap {value {direction down}} {
+    set steps [expr {$value / 0.048}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    return [expr {0.048 * $steps}]
+}
+set north_y [snap [expr {$die_height - $margin - $bank_height}]]
+set west_x  [snap [expr {$margin + $tag_width + $gap}]]
+set east_x  [snap [expr {$margin + $tag_width + 2 * $gap + $bank_width}]]
+set south_y [snap $margin up]
+proc partition {master name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp "(^|\\.)$name\$" [string map {\\ {}} [$inst getName]]]} {
+            return [$inst getName]
+        }
+    }
+    error "no $master instance named $name"
+}
+place_macro -macro_name [partition l2s_tag u_tag] -orientation R0 \
+    -location [list [snap $margin up] [snap [expr {$die_height - $margin - $tag_height}]]]
+place_macro -macro_name [partition l2s_bank u_bank0] -location [list $west_x $north_y] -orientation R0
+place_macro -macro_name [partition l2s_bank u_bank1] -location [list $east_x $north_y] -orientation MY
+place_macro -macro_name [partition l2s_bank u_bank2] -location [list $west_x $south_y] -orientation MX
+place_macro -macro_name [partition l2s_bank u_bank3] -location [list $east_x $south_y] -orientation R180
+
+# Pins
+# Requests enter on the west edge of the ingress region and spine, responses leave along the east strip, memory
+# pins sit on the north edge above the tag and bank 0 on M7, and clock, reset and scan at the middle of the south
+# edge on M7, in the channel between the bank columns.
+proc place_pin_line {names edge layer from to} {
+    set die    [[ord::get_db_block] getDieArea]
+    set width  [ord::dbu_to_microns [$die xMax]]
+    set height [ord::dbu_to_microns [$die yMax]]
+    set pitch  [expr {($to - $from) / [llength $names]}]
+    set along  [expr {$from + $pitch / 2}]
+    foreach name $names {
+        switch $edge {
+            left   { set location [list 0 $along] }
+            right  { set location [list $width $along] }
+            top    { set location [list $along $height] }
+            bottom { set location [list $along 0] }
+        }
+        set size [expr {$edge in {left right} ? {0.384 0.048} : {0.064 0.384}}]
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        set along [expr {$along + $pitch}]
+    }
+}
+
+proc ports_like {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] {
+        lappend names [get_name $port]
+    }
+    return [lsort -dictionary $names]
+}
+
+set ingress_top [expr {$die_height - $tag_height}]
+place_pin_line [ports_like req_*] left M4 1.0 [expr {$ingress_top - 1.0}]
+place_pin_line [ports_like rsp_*] right M4 1.0 [expr {$die_height - 1.0}]
+place_pin_line [ports_like mem_*] top M7 1.0 [expr {$west_x + $bank_width - 1.0}]
+set middle [expr {$west_x + $bank_width + $gap / 2}]
+set test_pins [concat [ports_like scan_in*] [ports_like scan_out*] rst_n scan_en]
+set half [expr {[llength $test_pins] / 2}]
+place_pin_line [concat [lrange $test_pins 0 [expr {$half - 1}]] clk [lrange $test_pins $half end]] bottom M7 \
+    [expr {$middle - 15.0}] [expr {$middle + 15.0}]

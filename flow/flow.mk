@@ -1,0 +1,113 @@
+# Physical flow of one level, e.g. make -f flow/flow.mk LEVEL=l2s_bank place
+
+# Plain assignments, so that only the command line overrides them and a stray environment variable can't send
+# one level's run into another level's folder
+LEVEL          = l2s_bank
+THREADS        = 4
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
+BUILD_DIR      = build/$(LEVEL)
+RTL_ROOT       = .
+PARTITION_ROOT = build
+IMAGE_STAGE    = 4_place
+CLOCK_PERIOD  := 943
+
+export LEVEL THREADS PLATFORM_DIR BUILD_DIR PARTITION_ROOT
+
+B        := $(BUILD_DIR)
+STAMP    := flow/scripts/stamp.sh
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+COMMON   := flow/scripts/common.tcl flow/settings/$(LEVEL).tcl flow/sdc/$(LEVEL).func.sdc /opt/signoff/sdc.tcl
+
+# Levels
+TOP_l2s_bank        := l2s_bank
+RTL_l2s_bank        := $(sort $(wildcard $(RTL_ROOT)/rtl/bank/*.v))
+TOP_l2s_tag         := l2s_tag
+RTL_l2s_tag         := $(sort $(wildcard $(RTL_ROOT)/rtl/tag/*.v))
+TOP_brant_l2s       := brant_l2s
+RTL_brant_l2s       := $(sort $(wildcard $(RTL_ROOT)/rtl/top/*.v))
+BLACKBOX_brant_l2s  := $(RTL_ROOT)/rtl/bank/l2s_bank.v $(RTL_ROOT)/rtl/tag/l2s_tag.v
+PARTITIONS_brant_l2s := l2s_bank l2s_tag
+
+TOP        := $(TOP_$(LEVEL))
+RTL        := $(sort $(wildcard rtl/common/*.v)) $(RTL_$(LEVEL))
+BLACKBOX   := $(BLACKBOX_$(LEVEL))
+PARTITION_VIEWS := $(foreach p,$(PARTITIONS_$(LEVEL)),$(foreach view,lef ss.lib tt.lib ff.lib,$(PARTITION_ROOT)/$(p)/$(p).$(view)))
+
+# Run a stage script with its log
+define openroad_stage
+	@mkdir -p $(B)/logs
+	@echo "$(LEVEL): $(1)"
+	@$(OPENROAD) flow/scripts/$(1).tcl > $(B)/logs/$(1).log 2>&1 || (tail -30 $(B)/logs/$(1).log; exit 1)
+endef
+
+.PHONY: synth floorplan pdn global place image abstract ci clean FORCE
+synth:     $(B)/synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn:       $(B)/3_pdn.odb
+global:    $(B)/4_1_global.odb
+place:     $(B)/4_place.odb $(B)/4_place.png
+image:     $(B)/$(IMAGE_STAGE).png
+abstract:  $(B)/$(LEVEL).lef
+
+# Synthesis
+$(B)/synth.inputs: FORCE
+	@$(STAMP) $@ $(RTL) $(BLACKBOX) flow/yosys/synth.tcl TOP=$(TOP) CLOCK_PERIOD=$(CLOCK_PERIOD) $(wildcard signoff/$(LEVEL).limits.toml)
+$(B)/synth.v: $(B)/synth.inputs
+	@mkdir -p $(B)/logs
+	@echo "$(LEVEL): synthesis"
+	@TOP=$(TOP) CLOCK_PERIOD=$(CLOCK_PERIOD) RTL_FILES="$(RTL)" BLACKBOX_FILES="$(BLACKBOX)" \
+		yosys -q -l $(B)/logs/1_synth.log -c flow/yosys/synth.tcl > /dev/null || (tail -20 $(B)/logs/1_synth.log; exit 1)
+	@flow/scripts/cell_ceiling.sh $(LEVEL) $(B)/synth_stat.txt
+
+# Floorplan, macros, pins, taps and scan flops
+$(B)/2_floorplan.inputs: $(B)/synth.v $(PARTITION_VIEWS) FORCE
+	@$(STAMP) $@ $(B)/synth.v $(PARTITION_VIEWS) $(COMMON) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/floorplan/$(LEVEL).tcl
+$(B)/2_floorplan.odb: $(B)/2_floorplan.inputs
+	$(call openroad_stage,floorplan)
+
+# Power grid
+$(B)/3_pdn.inputs: $(B)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(B)/2_floorplan.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/pdn.tcl flow/pdn/$(LEVEL).tcl
+$(B)/3_pdn.odb: $(B)/3_pdn.inputs
+	$(call openroad_stage,pdn)
+
+# Global placement
+$(B)/4_1_global.inputs: $(B)/3_pdn.odb FORCE
+	@$(STAMP) $@ $(B)/3_pdn.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl
+$(B)/4_1_global.odb: $(B)/4_1_global.inputs
+	$(call openroad_stage,global_place)
+
+# Repair and legal placement, with placed timing
+$(B)/4_place.inputs: $(B)/4_1_global.odb FORCE
+	@$(STAMP) $@ $(B)/4_1_global.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/place.tcl flow/scripts/cell_mix.tcl
+$(B)/4_place.odb: $(B)/4_place.inputs
+	$(call openroad_stage,place)
+
+# Picture of any stage, e.g. make -f flow/flow.mk LEVEL=brant_l2s image IMAGE_STAGE=3_pdn
+$(B)/%.png: $(B)/%.odb flow/scripts/image.tcl flow/scripts/image.py
+	@echo "$(LEVEL): image of $*"
+	@IMAGE_STAGE=$* $(OPENROAD) flow/scripts/image.tcl > $(B)/logs/image.log 2>&1 || (tail -20 $(B)/logs/image.log; exit 1)
+	@IMAGE_BOXES=$(B)/$*.boxes IMAGE_PNG=$@ klayout -zz -r flow/scripts/image.py >> $(B)/logs/image.log 2>&1
+
+# Early views of a placed partition for the top
+$(B)/abstract.inputs: $(B)/4_place.odb FORCE
+	@$(STAMP) $@ $(B)/4_place.odb flow/scripts/common.tcl flow/scripts/abstract.tcl flow/sdc/$(LEVEL).func.sdc
+$(B)/$(LEVEL).lef: $(B)/abstract.inputs
+	@mkdir -p $(B)/logs
+	@echo "$(LEVEL): abstract"
+	@for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/abstract.tcl > $(B)/logs/abstract_$$corner.log 2>&1 \
+			|| { tail -20 $(B)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# Continuous integration: through global placement, then stop on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply
+ci: $(B)/4_1_global.odb
+	@echo "$(LEVEL): checks"
+	@$(OPENROAD) flow/scripts/ci_check.tcl > $(B)/logs/ci_check.log 2>&1; status=$$?; \
+		grep -E '^(ci|FAIL)' $(B)/logs/ci_check.log; exit $$status
+
+clean:
+	rm -rf $(B)
+
+FORCE:

@@ -1,0 +1,19 @@
+source flow/scripts/common.tcl
+
+read_db $build/3_pdn.odb
+read_libraries SS
+read_constraints func
+set_wire_parasitics
+set_routing_layers -signal M2-$settings(route_top_layer) -clock M4-$settings(route_top_layer)
+
+# SLVT is kept for timing repair after the tree
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+
+global_placement -density $settings(density) -timing_driven
+
+# Timing-driven placement buffers nets of its own, so the supply pins are joined again
+global_connect
+
+source flow/scripts/scan_stitch.tcl
+
+write_db $build/4_1_global.odb
