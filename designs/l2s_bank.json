@@ -30,12 +30,8 @@
   "bench": {
     "top": "tb_brant_l2s",
     "files": [
-      "rtl/common/clock_gate.v",
-      "rtl/common/regfile_128x64.v",
-      "rtl/common/reset_retime.v",
-      "rtl/common/sram_256x128.v",
-      "rtl/common/sram_256x32.v",
       "rtl/tag/l2s_tag.v",
+      "rtl/tag/l2s_tag_age.v",
       "rtl/tag/l2s_tag_arrays.v",
       "rtl/tag/l2s_tag_epoch.v",
       "rtl/tag/l2s_tag_mshr.v",
@@ -44,6 +40,7 @@
       "rtl/tag/l2s_tag_wbtable.v",
       "rtl/top/brant_l2s.v",
       "rtl/top/l2s_config.v",
+      "rtl/top/l2s_error_counter.v",
       "rtl/top/l2s_ingress.v",
       "rtl/top/l2s_issue.v",
       "rtl/top/l2s_link.v",

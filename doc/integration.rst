@@ -44,8 +44,8 @@ drive 10 fF.
      - 380 ps
    * - Clock, reset and scan
      - south, middle
-     - 45
-     - 42
+     - 57
+     - 54
      - 470 ps
 
 In the ``shift`` mode all ports have a delay of 2.0 ns. The memory pins stand
@@ -145,7 +145,7 @@ inside it are given in *Floorplan*.
 Scan
 ----
 
-The slice has full muxed scan with 42 chains, each of at most 1,200 flops, on
+The slice has full muxed scan with 54 chains, each of at most 1,200 flops, on
 ``scan_in[41:0]`` and ``scan_out[41:0]`` at the south edge. ``scan_en`` is held
 at 1 to shift, with ``clk`` at 5.0 ns, and at 0 in function and capture. A full
 load therefore takes 1,200 shift cycles (6 us). Bits 11 to 0 are the top's

@@ -167,11 +167,11 @@ counts edges of ``clk``.
      - 0 in function, 1 in shift
    * - ``scan_in``
      - in
-     - 42
+     - 54
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 42
+     - 54
      - Scan chain outputs, low until chains are stitched
 
 Opcodes

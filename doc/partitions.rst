@@ -174,15 +174,15 @@ as follows.
 
    * - Bits
      - Chains of
-   * - 11 to 0
+   * - 15 to 0
      - the top's own registers
-   * - 17 to 12
+   * - 21 to 16
      - ``u_tag``
-   * - 23 to 18
+   * - 29 to 22
      - ``u_bank0``
-   * - 29 to 24
+   * - 37 to 30
      - ``u_bank1``
-   * - 35 to 30
+   * - 45 to 38
      - ``u_bank2``
-   * - 41 to 36
+   * - 53 to 46
      - ``u_bank3``

@@ -403,7 +403,7 @@ Scan
 
 Scan is full and muxed, with ``SDFH`` flops. All flops are on chains, the
 reset retiming flops included, since a synchronous reset does not disturb
-shifting. There are 42 chains, and no chain is longer than 1,200 flops. Each
+shifting. There are 54 chains, and no chain is longer than 1,200 flops. Each
 level declares its own chains, and the top's ``scan_in`` and ``scan_out`` bits
 are divided as *Partition interfaces* gives in "Scan ports".
 
@@ -413,27 +413,25 @@ are divided as *Partition interfaces* gives in "Scan ports".
    * - Level
      - Chains
      - Capacity (flops)
-     - Flops
+     - Flops at first synthesis
    * - Top
-     - 12
-     - 14,400
-     - 12,700 with two-entry skids, 14,900 with four
+     - 16
+     - 19,200
+     - 15,126
    * - Tag partition
      - 6
      - 7,200
-     - about 4,000 (estimate)
+     - 3,392
    * - Each bank
-     - 6
-     - 7,200
-     - 7,800 at ``QUEUE_DEPTH`` 8
+     - 8
+     - 9,600
+     - 7,812 at ``QUEUE_DEPTH`` 8
 
-The top and bank figures count the registers of the RTL before synthesis (see
-`Sizes`_). A bank at ``QUEUE_DEPTH`` 8 does not fit in six chains, and
-narrower queue entries alone would save only about 560 flops, so the bank needs
-a seventh chain. The top with the four-entry skids that `Response skids`_
-asks for needs a thirteenth. The chain count and the widths of ``scan_in`` and
-``scan_out`` are fixed at first synthesis, and these counts are settled there
-before the chains are stitched.
+The counts were fixed at first synthesis, from the flops that the synthesized
+netlists hold (the tag's RTL was still growing then). The planned 42 chains
+left the bank 600 flops short, because its queue entries hold 382 bits rather
+than about 330, and the top 700 short with four-entry skids in S2. Each level
+now keeps about a fifth of its capacity for later growth.
 
 Power
 -----

@@ -2,8 +2,8 @@ module brant_l2s (
     input          clk,
     input          rst_n,
     input          scan_en,
-    input  [41:0]  scan_in,
-    output [41:0]  scan_out,
+    input  [53:0]  scan_in,
+    output [53:0]  scan_out,
 
     // request link, west
     input          req_valid,
@@ -387,8 +387,8 @@ module brant_l2s (
         .clk                 (clk),
         .rst_n               (partition_rst_n),
         .scan_en             (scan_en),
-        .scan_in             (scan_in[17:12]),
-        .scan_out            (scan_out[17:12]),
+        .scan_in             (scan_in[21:16]),
+        .scan_out            (scan_out[21:16]),
         .iss_valid           (iss_valid),
         .iss_source          (iss_source),
         .iss_op              (iss_op),
@@ -447,8 +447,8 @@ module brant_l2s (
         .clk             (clk),
         .rst_n           (partition_rst_n),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[23:18]),
-        .scan_out        (scan_out[23:18]),
+        .scan_in         (scan_in[29:22]),
+        .scan_out        (scan_out[29:22]),
         .cmd_valid       (cmd_valid[0]),
         .cmd_op          (cmd_op),
         .cmd_row         (cmd_row),
@@ -478,8 +478,8 @@ module brant_l2s (
         .clk             (clk),
         .rst_n           (partition_rst_n),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[29:24]),
-        .scan_out        (scan_out[29:24]),
+        .scan_in         (scan_in[37:30]),
+        .scan_out        (scan_out[37:30]),
         .cmd_valid       (cmd_valid[1]),
         .cmd_op          (cmd_op),
         .cmd_row         (cmd_row),
@@ -509,8 +509,8 @@ module brant_l2s (
         .clk             (clk),
         .rst_n           (partition_rst_n),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[35:30]),
-        .scan_out        (scan_out[35:30]),
+        .scan_in         (scan_in[45:38]),
+        .scan_out        (scan_out[45:38]),
         .cmd_valid       (cmd_valid[2]),
         .cmd_op          (cmd_op),
         .cmd_row         (cmd_row),
@@ -540,8 +540,8 @@ module brant_l2s (
         .clk             (clk),
         .rst_n           (partition_rst_n),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[41:36]),
-        .scan_out        (scan_out[41:36]),
+        .scan_in         (scan_in[53:46]),
+        .scan_out        (scan_out[53:46]),
         .cmd_valid       (cmd_valid[3]),
         .cmd_op          (cmd_op),
         .cmd_row         (cmd_row),
@@ -567,6 +567,6 @@ module brant_l2s (
     );
 
     // The top's own chains are stitched by the flow
-    assign scan_out[11:0] = 12'd0;
+    assign scan_out[15:0] = 16'd0;
 
 endmodule
