@@ -12,6 +12,7 @@
     "rtl/tag/l2s_tag_epoch.v",
     "rtl/tag/l2s_tag_mshr.v",
     "rtl/tag/l2s_tag_rows.v",
+    "rtl/tag/l2s_tag_steps.v",
     "rtl/tag/l2s_tag_victim.v",
     "rtl/tag/l2s_tag_wbtable.v"
   ],

@@ -107,8 +107,8 @@ views (see below).
    * - ``scan_in``
      - in
      - the slice's test pins
-     - 570
-     - 345
+     - 720
+     - 195
    * - ``out_*``, ``cmd_slot_free``
      - out
      - station S2 and the memory port
@@ -117,8 +117,8 @@ views (see below).
    * - ``scan_out``
      - out
      - the slice's test pins
-     - 570
-     - 345
+     - 720
+     - 195
 
 .. list-table:: ``l2s_tag``, functional mode
    :header-rows: 1
@@ -146,8 +146,8 @@ views (see below).
    * - ``scan_in``
      - in
      - the slice's test pins
-     - 570
-     - 345
+     - 720
+     - 195
    * - ``claim``, ``claim_urgent``, ``stall``
      - out
      - ingress issue mux
@@ -161,8 +161,8 @@ views (see below).
    * - ``scan_out``
      - out
      - the slice's test pins
-     - 570
-     - 345
+     - 720
+     - 195
 
 In the shift mode (``clk`` at 5.0 ns) every partition port has 2.5 ns in both
 directions. The slice's own test pins have the specification's 2.0 ns, and the
@@ -194,9 +194,11 @@ Checking the budgets
 --------------------
 
 ``signoff run --early`` holds each level's SDC to its ``[[timing.port]]``
-entries. The partitions' entries follow the tables above. The entries for the
-scan ports (570 ps), and the tag's for ``iss_addr[8:2]`` and ``iss_source``
-(500 ps) and for ``claim``, ``claim_urgent`` and ``stall`` (715 ps), are listed
-before the catch-all entry so that they bind first.
+entries, each of which gives the least delay that the SDC may state. The
+partitions' entries follow the tables above, except that the scan ports' entries
+still ask for the earlier 570 ps, which the 720 ps above meets. The entries for
+the scan ports, and the tag's for ``iss_addr[8:2]`` and ``iss_source`` (500 ps)
+and for ``claim``, ``claim_urgent`` and ``stall`` (715 ps), are listed before the
+catch-all entry so that they bind first.
 Whether the top meets its share is seen only in its own timing with the
 partitions' views, and in flat timing across both levels.

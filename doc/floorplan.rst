@@ -68,7 +68,7 @@ and M7.
    * - ``rsp_*``
      - east
      - M4
-     - full height of the east strip
+     - the spine's height and 40 um either side of it
    * - ``mem_*``
      - north
      - M7
@@ -77,6 +77,12 @@ and M7.
      - south
      - M7
      - 30 um around the channel between the bank columns, ``clk`` in the middle
+
+Response data leaves station S2 in the spine, and each response output register
+sits in the east strip beside its pin. The response pins therefore stand close
+to the spine. When they were spread over the full height of the east strip, the
+outermost registers were 120 um up or down the 8 um strip from S2, and 15 of
+them missed setup by up to 115 ps after repair.
 
 The bank
 --------
@@ -219,6 +225,63 @@ checked once the partitions have their clock trees and hold repair. With the
 first netlists the slice becomes 480.7 x 255.7 um (1.88:1), since a taller bank
 makes the slice taller by twice the difference.
 
+Port registers
+--------------
+
+A register that takes an input straight from a pin, or drives an output straight
+to one, is placed beside that pin. Left to the placer, such a register follows
+the logic behind it. In the first placed bank the output registers sat among the
+macros, up to 110 um from their pins, and missed their 250 ps share by up to
+143 ps.
+
+Before global placement, ``flow/scripts/port_registers.tcl`` finds these
+registers. An input's registers are the flops whose D pin it reaches through at
+most two gates, provided there are no more than two of them. An output's register
+is the flop that drives it through buffers and inverters only. Clock, scan enable,
+scan ports and pins that feed a partition directly are left out. Each register is
+set on the free sites nearest its pin, clear of macros, their keep-outs and taps,
+and held there (``FIRM``) while the placer spreads the rest. It is released for
+repair and legal placement.
+
+A register with no free site within reach of its pin is left to the placer. The
+reach is 20 um in the partitions, where every pin faces open rows. At the top it
+is 100 um, because the memory pins stand over the tag and bank 0, so their
+registers go to the north ends of the channels on either side of bank 0.
+
+.. list-table:: Port registers
+   :header-rows: 1
+
+   * - Level
+     - Held at their pins
+     - Left to the placer
+   * - ``l2s_bank``
+     - 716
+     - 2
+   * - ``l2s_tag``
+     - 226
+     - 4
+   * - ``brant_l2s``
+     - 1,174
+     - 18
+
+Scan chains
+-----------
+
+Each level stitches its own chains after global placement. The scan flops are
+taken in 10 um columns, up one column and down the next, and cut into chains of
+equal length. The number of chains is the number of ``scan_in`` bits that drive
+nothing yet, so it follows the port headers. At the top the other bits already
+feed the partitions' pins.
+
+Each chain starts at the flop nearest its ``scan_in`` pin and ends at the flop
+nearest its ``scan_out`` pin, so the scan ports' paths in the functional mode are
+as short as those of the other port registers. A chain must not end on the flop
+that first samples ``rst_n``, so when that flop comes last it trades places with
+the one before it.
+
+The bank has 8 chains, the tag 6 and the top 16. The bank's 7,812 scan flops,
+for example, make chains of 977 flops, well under the limit of 1,200.
+
 Power grid
 ----------
 
@@ -286,7 +349,8 @@ settings file, and holds them to these targets:
    * - channels
      - at the slice, gaps between partitions of at most 12 um
    * - scan
-     - no flop without scan; chains either all open or all stitched, at most 1,200 flops a chain
+     - no flop without scan; chains either all open or all stitched, and no chain, traced from its
+       ``scan_in`` pin, longer than 1,200 flops
 
 It runs from the repository root:
 

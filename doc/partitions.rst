@@ -47,7 +47,9 @@ it is dropped. Nothing is issued without what it needs.
    * - 1
      - Fill from the memory port (``iss_mshr``, ``iss_fill_slot``, ``iss_poison``)
    * - 2
-     - The tag's own claim, granted
+     - The tag's urgent claim (a fill's list step), granted with a response credit
+   * - 3
+     - The tag's normal claim (walker, sweep or clear step), granted without one
 
 .. list-table:: ``iss_op`` for ingress requests
    :header-rows: 1

@@ -31,6 +31,8 @@ are defined in *Partition interfaces*.
      - the 12-entry write-back table
    * - ``l2s_tag_epoch``
      - epoch counters, walker, release acknowledge queue and sweep
+   * - ``l2s_tag_steps``
+     - position and retry queue of the walker, and of the sweep
    * - ``l2s_tag_age``
      - the age compare of two epochs
 
@@ -38,9 +40,9 @@ Pipeline
 --------
 
 Cycles are those of the read-hit pipeline in the specification. Only the set
-bits ``iss_addr[8:2]`` and ``iss_source`` reach logic before a register: they
+bits ``iss_addr[8:2]`` and ``iss_source`` reach logic before a register. They
 form the memories' read address and the few set compares that the compare
-stage needs. Every other input is registered first.
+stage needs, and every other input is registered first.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +193,7 @@ A fill (``iss_source`` 1) sends ``FILL`` to its sector's bank with
 ``dec_merge_slot`` at their list positions, and their store buffer entries are
 free from then on. The sector becomes valid and is stamped with the MSHR epoch,
 or it becomes dirty and is stamped with the epoch in which its first store was
-accepted. The MSHR then drains: it no longer matches requests, which now hit,
+accepted. The MSHR then drains. It no longer matches requests, which now hit,
 and ``claim_urgent`` stays high until every list entry has gone down the
 pipeline. A load entry sends ``FILLREAD`` with its id, and a store entry
 answers with ``dec_rsp_valid``, status 2 if the fill was poisoned, else 0. The
@@ -229,10 +231,10 @@ misses the writes of the three operations ahead of it:
 For the second case we give up the operation rather than patch it. A load or
 store whose hit sector (or tag) the operation one ahead wrote is rewound and
 replayed, as is a line miss in a set that it wrote anything into. A walker or
-sweep step on a way that it wrote goes down empty and is claimed again, and so
-does a walker step right behind a release, because the bound moved after the
-compare. An acquire one ahead is handled without replay: every clean sector
-and every fill in flight is then treated as older than ``A``. Writes touch
+sweep step on a way that it wrote does nothing and waits for another visit, and
+so does a walker step right behind a release, because the bound moved after
+the compare. An acquire one ahead is handled without replay. Every clean
+sector and every fill in flight is then treated as older than ``A``. Writes touch
 only the fields they change, so back-to-back requests to different sectors of
 one line (a common store stream) never conflict.
 
@@ -263,11 +265,11 @@ Write-back table
 ----------------
 
 The table keeps the sector address of every write-back from its ``EVICT``
-decision until ``wb_sent_valid`` names its entry. Entries ``3b`` to ``3b + 2``
-belong to bank *b*, and ``dec_wb_entry[4b+3:4b]`` carries the entry for bank
-*b*. A step or line miss needs one free entry in each bank it evicts from,
-which keeps the free search to three bits. Three steps of four write-backs
-can be in flight, as with a shared table.
+decision until ``wb_sent_valid`` names its entry, and an entry named there is
+free again in the same cycle. Entries ``3b`` to ``3b + 2`` belong to bank *b*,
+and ``dec_wb_entry[4b+3:4b]`` carries the entry for bank *b*. A write-back
+needs a free entry in its own bank, which keeps the free search to three
+bits. A line miss needs one for every dirty sector of its victim at once.
 
 Epochs
 ------
@@ -283,20 +285,21 @@ Walker
 
 The walker visits the 1024 ways in order of ``{set, way}``, one way per
 step. A step writes back every valid dirty sector of its way stamped at or
-before the bound (the last ``R``) and marks it clean. The walker counts its
-completed steps, and each release records the count at which its lap ends,
-1024 steps after its acceptance. A release during a walk raises the bound, and
-the walk runs on until the last lap has ended. When a release's lap has ended,
-the write-back table entries valid at that time are noted, and the release is
-acknowledged once all of them have been sent. Acknowledges leave in release
-order.
+before the bound (the last ``R``) and marks it clean. The walker counts the
+positions it has taken, and each release records the count at which its lap
+ends, 1024 positions after its acceptance. A release during a walk raises the
+bound, and the walk runs on until the last lap has ended. New positions stop at
+the end of the oldest open lap until every way of that lap is finished, and
+the lap is then done. The write-back table entries valid at that time are
+noted, and the release is acknowledged once all of them have been sent.
+Acknowledges leave in release order.
 
 Sweep
 ~~~~~
 
 When ``(C - F) mod 256`` reaches 192 the sweep starts on its own. It waits
 until no MSHR in flight has an epoch in ``F`` to ``F + 63``, then visits the
-1024 ways like the walker. Each valid sector in that range is written back if
+1024 ways like the walker and ends when all of them are finished. Each valid sector in that range is written back if
 dirty and made clean, then invalidated if ``A`` is valid and it is at or
 before ``A``, else restamped ``F + 64``. The floor then rises by 64, ``A``
 becomes invalid if it was below the new floor, and a walk bound below the new
@@ -306,11 +309,19 @@ Steps and claims
 ~~~~~~~~~~~~~~~~
 
 Walker and sweep steps share ``claim`` and the sweep goes first. The claim is
-raised only when every bank has a free write-back entry, and it drops while a
-step is in the lookup register, so one step at a time reads the position. A
-step decides at most every three cycles, which is faster than the four cycles
-that the memory link needs for a step's four write-backs. A step granted
-while the previous one is still deciding goes down empty.
+up while a way is waiting or a new position is allowed, and some bank has a
+free write-back entry. A step may be granted in every cycle. It takes the
+oldest way waiting for another visit, else the next position, and the position
+moves on when the step is in the lookup register.
+
+A step writes back the sectors whose banks have a free entry now. If it leaves
+any behind, or if the operation one ahead wrote its way (or, for the walker,
+was a release), the way waits in a retry queue for another visit. At most
+three steps are in the pipeline and a new position is taken only when no way
+waits, so three queue entries are enough. Entries are thus used as soon as
+they free up rather than four at a time. For example, with the memory link
+sending one write-back a cycle, a fully dirty slice (4096 write-backs) drains
+in about 4,130 cycles from the release.
 
 Reset and clear
 ---------------
@@ -324,9 +335,10 @@ use the pipeline and takes about 130 cycles. Nothing may be issued before
 Size and timing
 ---------------
 
-With the project's synthesis script the partition has about 14,400 cells,
-3,600 of them flops and 92 of them clock gates (one for each MSHR, each list
+With the project's synthesis script the partition has about 14,900 cells,
+3,700 of them flops and 92 of them clock gates (one for each MSHR, each list
 entry and each write-back table entry). In a trial placement with the
 partition's floorplan and constraints, at the slow corner and before clock
-tree synthesis, the worst setup slack was -4 ps. Figures through the memories
-rest on their typical-only model and are estimates.
+tree synthesis and timing repair, every setup path met, with the worst slack
+at +3 ps. Figures through the memories rest on their typical-only model and
+are estimates.

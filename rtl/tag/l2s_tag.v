@@ -156,9 +156,11 @@ module l2s_tag (
     wire        walk_running;
     wire [9:0]  walk_position;
     wire        walk_position_retry;
+    wire        walk_position_valid;
     wire        sweep_visit;
     wire [9:0]  sweep_position;
     wire        sweep_position_retry;
+    wire        sweep_position_valid;
 
     // MSHRs
     wire [7:0]  mshr_fill;
@@ -233,8 +235,6 @@ module l2s_tag (
     reg         do_buffer;
     reg         do_acquire;
     reg         do_release;
-    reg         do_walk;
-    reg         do_sweep;
     reg         do_walk_retry;
     reg         do_sweep_retry;
 
@@ -308,7 +308,9 @@ module l2s_tag (
     wire rewind = decide_rewind;
 
     // Issue, cycle 1
-    wire [2:0] step_class = sweep_visit ? CLASS_SWEEP : (walk_running ? CLASS_WALK : CLASS_IDLE);
+    wire       sweep_ready = sweep_visit & sweep_position_valid;
+    wire       walk_ready = walk_running & walk_position_valid;
+    wire [2:0] step_class = sweep_visit ? (sweep_ready ? CLASS_SWEEP : CLASS_IDLE) : (walk_ready ? CLASS_WALK : CLASS_IDLE);
     wire [9:0] step_position = sweep_visit ? sweep_position : walk_position;
 
     // The issue mux drives the set straight into the macros' read address, and every set compare
@@ -375,21 +377,16 @@ module l2s_tag (
         lookup_way <= step_position[2:0];
     end
 
-    // What the tag's own operation is, from the claim it was granted on. A list step finds no list
-    // when the claim outlived the list by a cycle.
+    // What the tag's own operation is, from the claim it was granted on: source 2 is the urgent
+    // claim and source 3 the normal one. A list step finds no list when the claim outlived the list
+    // by a cycle.
     reg  [2:0] lookup_class;
     always @* begin
         case (lookup_source)
             2'd0: lookup_class = CLASS_INGRESS;
             2'd1: lookup_class = CLASS_FILL;
-            2'd2: begin
-                if (lookup_urgent_claim) begin
-                    lookup_class = lookup_urgent_any ? CLASS_LIST : CLASS_IDLE;
-                end else begin
-                    lookup_class = lookup_step_class;
-                end
-            end
-            default: lookup_class = CLASS_IDLE;
+            2'd2: lookup_class = (lookup_urgent_claim & lookup_urgent_any) ? CLASS_LIST : CLASS_IDLE;
+            default: lookup_class = lookup_step_class;
         endcase
     end
 
@@ -545,7 +542,7 @@ module l2s_tag (
     wire [2:0] victim = empty_found ? empty_way : tree_way;
     wire [3:0] victim_mask = empty_found ? 4'd0 : (victim_valid & victim_dirty);
 
-    // Way that a walker or sweep step visits; its age checks are made in the decision stage
+    // Way that a walker or sweep step visits
     reg [25:0] step_tag;
     reg [3:0]  step_valid;
     reg [3:0]  step_dirty;
@@ -831,8 +828,6 @@ module l2s_tag (
         do_buffer = 1'b0;
         do_acquire = 1'b0;
         do_release = 1'b0;
-        do_walk = 1'b0;
-        do_sweep = 1'b0;
         do_walk_retry = 1'b0;
         do_sweep_retry = 1'b0;
 
@@ -1005,7 +1000,6 @@ module l2s_tag (
                     if (walk_running & step_hazard) begin
                         do_walk_retry = 1'b1;
                     end else if (walk_running) begin
-                        do_walk = step_complete;
                         do_walk_retry = ~step_complete;
                         do_evict = |step_evict;
                         decide_bank_valid = step_evict;
@@ -1017,7 +1011,6 @@ module l2s_tag (
                     if (sweep_visit & step_hazard) begin
                         do_sweep_retry = 1'b1;
                     end else if (sweep_visit) begin
-                        do_sweep = step_complete;
                         do_sweep_retry = ~step_complete;
                         do_evict = |step_evict;
                         decide_bank_valid = step_evict;
@@ -1129,11 +1122,11 @@ module l2s_tag (
         .release_id        (compare_id),
         .walk_advance      (lookup_walk & ~lookup_step_retry),
         .walk_consume      (lookup_walk & lookup_step_retry),
-        .walk_step         (do_walk),
+        .walk_in_flight    (lookup_walk | (compare_valid & (compare_class == CLASS_WALK))),
         .walk_retry        (do_walk_retry),
         .sweep_advance     (lookup_sweep & ~lookup_step_retry),
         .sweep_consume     (lookup_sweep & lookup_step_retry),
-        .sweep_step        (do_sweep),
+        .sweep_in_flight   (lookup_sweep | (compare_valid & (compare_class == CLASS_SWEEP))),
         .sweep_retry       (do_sweep_retry),
         .retry_position    ({compare_set, compare_way}),
         .writeback_valid   (writeback_valid),
@@ -1150,9 +1143,11 @@ module l2s_tag (
         .walk_running      (walk_running),
         .walk_position     (walk_position),
         .walk_position_retry  (walk_position_retry),
+        .walk_position_valid  (walk_position_valid),
         .sweep_visit       (sweep_visit),
         .sweep_position    (sweep_position),
         .sweep_position_retry (sweep_position_retry),
+        .sweep_position_valid (sweep_position_valid),
         .status_current       (status_current),
         .status_floor         (status_floor),
         .status_release       (status_release),
@@ -1227,7 +1222,7 @@ module l2s_tag (
         if (!reset_n) begin
             claim_q <= 1'b0;
         end else begin
-            claim_q <= ready_q & (sweep_visit | walk_running) & (|bank_free);
+            claim_q <= ready_q & (sweep_ready | walk_ready) & (|bank_free);
         end
     end
 

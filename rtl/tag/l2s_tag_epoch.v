@@ -1,7 +1,7 @@
 // Epoch unit: the counters C, F, R and A, the release walker with its acknowledge queue, and the sweep.
-// A release starts or extends the walk by one full lap of the 1024 ways and is acknowledged once that
-// lap has ended and the write-backs queued by then have left. The sweep cleans out the oldest quarter
-// of the epoch range, then raises the floor by 64.
+// A release starts or extends the walk by one full lap of the 1024 ways, counted in positions taken by
+// the walker, and is acknowledged once every way of that lap is finished and the write-backs queued by
+// then have left. The sweep cleans out the oldest quarter of the epoch range, then raises the floor.
 module l2s_tag_epoch (
     input         clk,
     input         rst_n,
@@ -10,14 +10,14 @@ module l2s_tag_epoch (
     input         acquire_commit,
     input         release_commit,
     input  [13:0] release_id,
-    // Walker and sweep steps: taken in the lookup stage, finished, or to be visited again
+    // walker and sweep steps: taken in the lookup stage, in the pipeline, or to be visited again
     input         walk_advance,
     input         walk_consume,
-    input         walk_step,
+    input         walk_in_flight,
     input         walk_retry,
     input         sweep_advance,
     input         sweep_consume,
-    input         sweep_step,
+    input         sweep_in_flight,
     input         sweep_retry,
     input  [9:0]  retry_position,
 
@@ -38,9 +38,11 @@ module l2s_tag_epoch (
     output        walk_running,
     output [9:0]  walk_position,
     output        walk_position_retry,
+    output        walk_position_valid,
     output        sweep_visit,
     output [9:0]  sweep_position,
     output        sweep_position_retry,
+    output        sweep_position_valid,
 
     // registered copies for the EPOCH register and the acknowledge
     output [7:0]  status_current,
@@ -65,9 +67,7 @@ module l2s_tag_epoch (
     reg        acquire_valid_q;
     reg [7:0]  release_q;
     reg [7:0]  bound_q;
-    reg [10:0] steps_done;
     reg [1:0]  sweep_state;
-    reg [9:0]  sweep_count;
     reg [7:0]  status_current_q;
     reg [1:0]  status_floor_q;
     reg [7:0]  status_release_q;
@@ -136,11 +136,12 @@ module l2s_tag_epoch (
         end
     end
 
-    // Sweep. It ends after 1024 finished steps, whatever order the ways finished in.
+    // Sweep. It visits 1024 positions from 0 and ends when all of them are finished.
+    wire sweep_settled;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             sweep_state <= SWEEP_IDLE;
-            sweep_count <= 10'd0;
         end else begin
             case (sweep_state)
                 SWEEP_IDLE: begin
@@ -152,14 +153,10 @@ module l2s_tag_epoch (
                     if (~old_epoch_pending) begin
                         sweep_state <= SWEEP_VISIT;
                     end
-                    sweep_count <= 10'd0;
                 end
                 SWEEP_VISIT: begin
-                    if (sweep_step) begin
-                        sweep_count <= sweep_count + 10'd1;
-                        if (&sweep_count) begin
-                            sweep_state <= SWEEP_FLOOR;
-                        end
+                    if (sweep_settled) begin
+                        sweep_state <= SWEEP_FLOOR;
                     end
                 end
                 default: begin
@@ -169,43 +166,65 @@ module l2s_tag_epoch (
         end
     end
 
+    wire [10:0] unused_sweep_taken;
+
     l2s_tag_steps u_sweep_steps (
         .clk            (clk),
         .rst_n          (rst_n),
-        .clear          (~sweep_visit),
+        .restart        (~sweep_visit),
         .advance        (sweep_advance),
         .consume        (sweep_consume),
         .retry          (sweep_retry),
         .retry_position (retry_position),
+        .in_flight      (sweep_in_flight),
+        .stop_at        (11'd1024),
         .position       (sweep_position),
-        .position_retry (sweep_position_retry)
+        .position_retry (sweep_position_retry),
+        .position_valid (sweep_position_valid),
+        .taken          (unused_sweep_taken),
+        .settled        (sweep_settled)
     );
 
-    // walker
-    wire [10:0] steps_next = steps_done + 11'd1;
+    // Walker. New positions stop at the end of the oldest lap still open, and that lap is done once
+    // every way taken before its end has been finished.
+    reg  [10:0] lap_end;
+    reg         lap_open;
+    always @* begin : p_lap_end
+        integer offset;
+        reg [1:0] entry;
 
-    // A lap counts finished steps, so a way visited again counts once.
+        lap_end = 11'd0;
+        lap_open = 1'b0;
+        for (offset = 3; offset >= 0; offset = offset - 1) begin
+            entry = queue_head + offset[1:0];
+            if (queue_valid[entry] & ~lap_done[entry]) begin
+                lap_end = queue_targets[11*entry +: 11];
+                lap_open = 1'b1;
+            end
+        end
+    end
+
+    wire [10:0] walk_taken;
+    wire        walk_settled;
+
     l2s_tag_steps u_walk_steps (
         .clk            (clk),
         .rst_n          (rst_n),
-        .clear          (~walk_running),
+        .restart        (1'b0),
         .advance        (walk_advance),
         .consume        (walk_consume),
         .retry          (walk_retry),
         .retry_position (retry_position),
+        .in_flight      (walk_in_flight),
+        .stop_at        (lap_open ? lap_end : walk_taken),
         .position       (walk_position),
-        .position_retry (walk_position_retry)
+        .position_retry (walk_position_retry),
+        .position_valid (walk_position_valid),
+        .taken          (walk_taken),
+        .settled        (walk_settled)
     );
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            steps_done <= 11'd0;
-        end else if (walk_step) begin
-            steps_done <= steps_next;
-        end
-    end
-
-    // Each release waits for the step count to come a full lap round from where it was accepted.
+    // Acknowledge queue
     wire       head_ready = queue_valid[queue_head] & lap_done[queue_head];
     wire       ack_fire = snapshot_taken & (snapshot == 12'd0);
     wire [3:0] push_select = release_commit ? (4'd1 << queue_tail) : 4'd0;
@@ -227,7 +246,7 @@ module l2s_tag_epoch (
             for (entry = 0; entry < 4; entry = entry + 1) begin
                 if (push_select[entry]) begin
                     lap_done[entry] <= 1'b0;
-                end else if (walk_step & queue_valid[entry] & (queue_targets[11*entry +: 11] == steps_next)) begin
+                end else if (walk_settled & lap_open & queue_valid[entry] & (queue_targets[11*entry +: 11] == walk_taken)) begin
                     lap_done[entry] <= 1'b1;
                 end
             end
@@ -247,7 +266,7 @@ module l2s_tag_epoch (
         end
     end
 
-    // Snapshot of the write-back table when the head's lap ends; entries leave it as they are sent
+    // Snapshot of the write-back table when the head's lap ends, which entries leave as they are sent
     always @(posedge clk) begin : p_snapshot
         integer entry;
 
@@ -260,7 +279,7 @@ module l2s_tag_epoch (
         for (entry = 0; entry < 4; entry = entry + 1) begin
             if (push_select[entry]) begin
                 queue_ids[14*entry +: 14] <= release_id;
-                queue_targets[11*entry +: 11] <= steps_done + 11'd1024;
+                queue_targets[11*entry +: 11] <= walk_taken + {10'd0, walk_advance} + 11'd1024;
             end
         end
 

@@ -13,8 +13,8 @@ module l2s_tag_mshr (
     output reg [7:0]  look_stale,
     output reg [7:0]  look_busy,
 
-    // the register of a fill or list step, read in the compare stage; these fields do not
-    // change while the fill or its list is in the pipeline
+    // The register of a fill or list step, read in the compare stage. These fields do not change
+    // while the fill or its list is in the pipeline.
     input      [3:0]  read_index,
     input      [1:0]  read_entry,
     output reg [34:0] read_address,
@@ -57,7 +57,7 @@ module l2s_tag_mshr (
     input      [1:0]  floor,
     output            old_epoch_pending,
 
-    // waiting lists going down the pipeline; a list step advances its list in the lookup stage
+    // waiting lists going down the pipeline, advanced by a list step in the lookup stage
     input             advance,
     input      [3:0]  advance_index,
     output            claim_urgent,
@@ -379,7 +379,7 @@ module l2s_tag_mshr (
         just_allocated <= allocate_select;
     end
 
-    // Lookup by set and sector; a draining register no longer holds its sector
+    // Lookup by set and sector. A draining register no longer holds its sector.
     reg [15:0] same_set;
     reg [15:0] same_sector;
     always @* begin : p_look_fill

@@ -1,7 +1,8 @@
 // Configuration decoder. An access is registered from the decision in cycle 5,
 // where it reads or writes its register and hands its answer to S2. The error
-// log registers every bank output marked corrected or uncorrectable one cycle
-// after it leaves the bank, and the counters add it a cycle later. The
+// log registers every bank output and every answer of the tag's own marked
+// corrected or uncorrectable (a store merged into a poisoned fill) one cycle
+// after it leaves, and the counters add it a cycle later. The
 // injection mask is bypassed to S1 in the cycle it is written, so the next
 // data write cannot miss it.
 module l2s_config (
@@ -30,6 +31,11 @@ module l2s_config (
     input  [3:0]   bank_valid,
     input  [7:0]   bank_status,
     input  [139:0] bank_addr,
+
+    // answers of the tag's own, cycle 4
+    input          tag_answer_valid,
+    input  [1:0]   tag_answer_status,
+    input  [34:0]  tag_answer_addr,
 
     // error injection
     input          inject_used,
@@ -91,6 +97,17 @@ module l2s_config (
         first_found = 1'b0;
         first_fatal = 1'b0;
         first_addr = bank_addr[34:0];
+        if (tag_answer_valid && tag_answer_status == 2'd1) begin
+            corrected_sum = corrected_sum + 3'd1;
+        end
+        if (tag_answer_valid && tag_answer_status == 2'd2) begin
+            uncorrectable_sum = uncorrectable_sum + 3'd1;
+        end
+        if (tag_answer_valid && (tag_answer_status == 2'd1 || tag_answer_status == 2'd2)) begin
+            first_found = 1'b1;
+            first_fatal = tag_answer_status[1];
+            first_addr = tag_answer_addr;
+        end
         for (bank = 3; bank >= 0; bank = bank - 1) begin
             if (bank_valid[bank] && bank_status[2*bank+:2] == 2'd1) begin
                 corrected_sum = corrected_sum + 3'd1;

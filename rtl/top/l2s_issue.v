@@ -45,20 +45,23 @@ module l2s_issue (
 
     // Priority
     // An ingress request without a credit steps aside, so a normal claim
-    // behind it never waits for the consumer. An urgent claim keeps its place
-    // and holds back everything below it until a credit comes.
+    // behind it never waits for the consumer. An urgent claim without a credit
+    // holds back fills and the ingress but lets normal claims pass (source 3),
+    // because a release may hold the last credit until its walk has ended.
     wire fill_ready = fill_valid & (fill_history == 3'd0);
     wire claim_starved = claim & (claim_wait == 4'd8);
     wire ingress_ready = ingress_valid & ~stall & ~rewind & credit_free;
+    wire urgent_ready = claim_urgent & credit_free;
+    wire pick_urgent = urgent_ready;
     wire pick_fill = ~claim_urgent & fill_ready;
     wire pick_ingress = ~claim_urgent & ~fill_ready & ~claim_starved & ingress_ready;
-    wire pick_claim = claim_urgent | (~fill_ready & ~ingress_ready & claim) | (~fill_ready & claim_starved);
-    wire room = slots_free & (credit_free | ~claim_urgent);
-    wire issue = room & (pick_fill | pick_ingress | pick_claim);
-    wire reserve = room & (claim_urgent | pick_ingress);
+    wire pick_claim = ~urgent_ready & ~pick_fill & ~pick_ingress & claim;
+    wire room = slots_free;
+    wire issue = room & (pick_urgent | pick_fill | pick_ingress | pick_claim);
+    wire reserve = room & (pick_urgent | pick_ingress);
 
     assign iss_valid = issue;
-    assign iss_source = {~pick_fill & ~pick_ingress, pick_fill};
+    assign iss_source = {pick_urgent | pick_claim, pick_fill | pick_claim};
     assign take_ingress = room & pick_ingress;
     assign take_fill = room & pick_fill;
 
@@ -114,7 +117,7 @@ module l2s_issue (
     always @(posedge clk) begin
         if (!rst_n) begin
             claim_wait <= 4'd0;
-        end else if (!claim || (issue && pick_claim && !claim_urgent)) begin
+        end else if (!claim || (issue && pick_claim)) begin
             claim_wait <= 4'd0;
         end else if (claim_wait != 4'd8) begin
             claim_wait <= claim_wait + 4'd1;
