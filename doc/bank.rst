@@ -172,7 +172,7 @@ corrected with good data. ``32'h0300_0000`` flips check bits 0 and 1 of word
 Queue and credits
 -----------------
 
-The bank queue holds ``QUEUE_DEPTH`` commands (default 8, 4 to 10 allowed). An
+The bank queue holds ``QUEUE_DEPTH`` commands (default 10, 4 to 10 allowed). An
 entry is 382 bits, because ``BUFFER`` and ``FILL`` carry their store buffer
 fields in the id field and ``EVICT`` its write-back entry in the byte
 enables. ``cmd_slot_free`` pulses once for every command issued, from the

@@ -55,8 +55,8 @@ that passes through them is an estimate. The
 design does not depend on what a memory returns for a row that is being
 written. The tag bypasses such rows, and the bank holds any access to them.
 
-The only parameter is ``QUEUE_DEPTH`` in ``l2s_bank``, 8 by default and
-allowed from 4 to 10. The top instantiates the partitions without overrides,
+The only parameter is ``QUEUE_DEPTH`` in ``l2s_bank``, allowed from 4 to 10
+and set to 10 at first synthesis (see `Bank queue`_). The top instantiates the partitions without overrides,
 so the default is the value that is built.
 
 Address map
@@ -425,7 +425,7 @@ are divided as *Partition interfaces* gives in "Scan ports".
    * - Each bank
      - 8
      - 9,600
-     - 7,812 at ``QUEUE_DEPTH`` 8
+     - 8,580 at ``QUEUE_DEPTH`` 10
 
 The counts were fixed at first synthesis, from the flops that the synthesized
 netlists hold (the tag's RTL was still growing then). The planned 42 chains
@@ -505,11 +505,13 @@ bank that takes it frees the slot when the command leaves the queue for the
 SRAM, in cycle 6 at the earliest. Its ``cmd_slot_free`` pulse is registered in
 cycle 7 and counted at the issue mux in cycle 8, so a slot is busy for
 8 - 1 = 7 cycles. A stream of requests to one bank issues one a cycle only if
-``QUEUE_DEPTH`` is at least 7. The default of 8 leaves one cycle, which a
-station on the slot return would use up. A depth *d* below 7 limits such a
-stream to *d*/7 of a request a cycle (0.57 at 4), which is a stated loss. Each
-entry costs about 380 flops and 800 cells, so the allowed range of 4 to 10
-moves a bank by about -3,200 to +1,600 cells.
+``QUEUE_DEPTH`` is at least 7. A depth *d* below 7 limits such a stream to
+*d*/7 of a request a cycle (0.57 at 4), which is a stated loss. Each entry
+costs about 384 flops and 400 to 500 cells. First synthesis of the bank with
+the project's script gave 16,269 cells at a depth of 4, 18,275 at 8 and 19,838
+at 10, against the 21,000 planned, so the depth is set to 10, the value nearest
+the plan. It leaves three cycles over the loop, which covers a station added
+on the slot return later.
 
 Ingress
 ~~~~~~~

@@ -5,7 +5,7 @@
 // Every write, the write-back of a read-modify-write included, takes the
 // array four cycles after issue, and a read waits while its row has one to come.
 module l2s_bank #(
-    parameter QUEUE_DEPTH = 8
+    parameter QUEUE_DEPTH = 10
 ) (
     input          clk,
     input          rst_n,
