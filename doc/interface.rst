@@ -456,6 +456,14 @@ resource.
    * - Continuous requests and a pending walk step or sweep step
      - After eight cycles without a slot the step takes one, so a release
        completes under any load.
+   * - Two write-backs of one sector (written back, stored again and written
+       back again before the first has left)
+     - They leave on the memory link in the order they were made, so memory
+       ends with the newer data.
+   * - This slice and another agent storing different bytes of one sector
+     - The slice writes back whole sectors, so one agent's bytes are lost
+       unless the two are ordered by a release in one and an acquire in the
+       other, as the programming model requires.
    * - Two requests with equal ``req_id``
      - Both are served; the requester cannot tell the responses apart.
    * - Reset in mid-traffic

@@ -163,6 +163,10 @@ buffer entry for each of the 12 write-back table entries and reports each write-
 array clear after reset is done, and the top raises the link-up outputs then.
 The ``epoch_*``, ``walk_active`` and ``sweep_active`` outputs feed the
 ``EPOCH`` register.
+Each bank's write-backs leave the memory port in the order they arrived from
+the bank. Two write-backs of one sector always come from the same bank, so
+memory is never left holding the older of them. Reads may pass write-backs,
+because the tag holds a miss until its sector's write-back has left.
 
 Scan ports
 ----------

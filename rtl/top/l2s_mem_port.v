@@ -151,6 +151,7 @@ module l2s_mem_port (
     wire [34:0]  wb_addr [0:11];
     wire [11:0]  wb_poison;
     reg  [11:0]  wb_waiting;
+    wire [11:0]  wb_eligible;
     reg  [11:0]  wb_pick;
     reg  [11:0]  wb_next;
     reg  [3:0]   wb_next_index;
@@ -195,6 +196,25 @@ module l2s_mem_port (
                     wb_waiting[entry] <= 1'b0;
                 end
             end
+
+            // Two write-backs of one sector come from one bank, so each bank's
+            // entries leave in the order they arrived. ahead marks the bank's
+            // entries that arrived earlier and have not left yet.
+            wire [2:0] bank_waiting = wb_waiting[3*BANK+2:3*BANK];
+            wire [2:0] bank_leaving = wb_load_next ? wb_pick[3*BANK+2:3*BANK] : 3'd0;
+            reg  [2:0] ahead;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    ahead <= 3'd0;
+                end else if (wb_write[entry]) begin
+                    ahead <= bank_waiting & ~bank_leaving;
+                end else begin
+                    ahead <= ahead & ~bank_leaving;
+                end
+            end
+
+            assign wb_eligible[entry] = wb_waiting[entry] & ~|ahead;
         end
     endgenerate
 
@@ -214,13 +234,13 @@ module l2s_mem_port (
         wb_pick = 12'd0;
         wb_pick_index = 4'd0;
         for (index = 11; index >= 0; index = index - 1) begin
-            if (wb_waiting[index]) begin
+            if (wb_eligible[index]) begin
                 wb_pick = 12'd1 << index;
                 wb_pick_index = index[3:0];
             end
         end
         for (index = 11; index >= 0; index = index - 1) begin
-            if (wb_waiting[index] && index[3:0] >= wb_pointer) begin
+            if (wb_eligible[index] && index[3:0] >= wb_pointer) begin
                 wb_pick = 12'd1 << index;
                 wb_pick_index = index[3:0];
             end
