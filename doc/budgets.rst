@@ -36,13 +36,21 @@ bank must capture it in its input register within the remaining 250 ps.
 
 Scan ports are the exception among the registered ones. A partition's
 ``scan_in`` and ``scan_out`` are wired straight to the slice's test pins, with no
-register at the top, so they carry the specification's 470 ps for those pins
-plus about 100 ps of wire across the top:
+register at the top, so the specification's 470 ps for those pins must cover
+both the partition's path and the top's wire. The partition's side is short,
+because each chain begins and ends at the flop nearest its port (see the scan
+chains in the floorplan). From the clock, the last flop's QN, an inverter and the
+output buffer take about 150 ps at SS, and we give the partition 195 ps:
 
-    delay = 470 ps + 100 ps = 570 ps
+    delay = 943 ps - 28 ps - 195 ps = 720 ps
 
-which leaves the partition 345 ps from its last scan flop to ``scan_out``, or
-from ``scan_in`` to its first one.
+That leaves the top 250 ps. The longest wire is the tag's, since its scan pins
+sit at the west end of its south edge, about 390 um from the test pins at the
+middle of the slice's south edge (250 um east along the spine and 135 um down
+the channel between the bank columns). At placement the top's buffered wire
+took about 380 ps there, so the tag's scan ports miss at the top by about 130 ps
+with placement estimates. The banks' scan pins are 220 to 250 um from the test
+pins and fit.
 
 The far end of the top's share is the write-back path from bank 1 to the memory
 port at the west end of the spine, about 400 um of wire. It fits in 665 ps only

@@ -255,11 +255,11 @@ registers go to the north ends of the channels on either side of bank 0.
      - Held at their pins
      - Left to the placer
    * - ``l2s_bank``
-     - 716
-     - 2
+     - 718
+     - 0
    * - ``l2s_tag``
-     - 226
-     - 4
+     - 230
+     - 0
    * - ``brant_l2s``
      - 1,174
      - 18
@@ -279,8 +279,58 @@ as short as those of the other port registers. A chain must not end on the flop
 that first samples ``rst_n``, so when that flop comes last it trades places with
 the one before it.
 
-The bank has 8 chains, the tag 6 and the top 16. The bank's 7,812 scan flops,
-for example, make chains of 977 flops, well under the limit of 1,200.
+The bank has 8 chains, the tag 6 and the top 16. The bank's 8,580 scan flops,
+for example, make chains of up to 1,073 flops, under the limit of 1,200.
+
+Placement
+---------
+
+Synthesis maps the logic to LVT and RVT cells and every flop to LVT, whose
+clock-to-output is a quarter shorter than RVT's at SS. SLVT is left to timing
+repair, and the specification allows it on at most 35% of cells. After global
+placement each level buffers its ports, then runs two rounds of electrical
+repair, setup repair in the functional mode and legal placement. Repair may size
+scan flops up (``SDFHx2`` to ``SDFHx4``).
+
+At the top the partitions cover 83% of the core. Repair puts buffers along the
+straight path of a long net, often over a partition, and the legalizer then moves
+each off it by up to 97 um. The second round repairs from those legal positions.
+The top's global placement also needs coarser bins, a firmer start and earlier
+timing passes than the partitions, or it diverges, and these are set in
+``flow/settings/brant_l2s.tcl``.
+
+Placed timing is at SS in the functional mode with ideal clocks, scan flops and
+clock gates in the netlist, 5% derates (10% on the memories), 28 ps of setup
+uncertainty and wire estimates from placement. The top reads the partitions'
+placed views.
+
+.. list-table:: Placed results
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Utilization
+     - Worst slack (ps)
+     - Total negative slack (ps)
+     - SLVT
+   * - ``l2s_bank``
+     - 25,294
+     - 43.8%
+     - +8.3
+     - 0
+     - 0.0%
+   * - ``l2s_tag``
+     - 19,174
+     - 47.6%
+     - +0.1
+     - 0
+     - 0.2%
+   * - ``brant_l2s``
+     - TOP_CELLS
+     - TOP_UTIL
+     - TOP_WNS
+     - TOP_TNS
+     - TOP_SLVT
 
 Power grid
 ----------

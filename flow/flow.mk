@@ -73,7 +73,8 @@ $(B)/3_pdn.odb: $(B)/3_pdn.inputs
 
 # Global placement
 $(B)/4_1_global.inputs: $(B)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(B)/3_pdn.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl
+	@$(STAMP) $@ $(B)/3_pdn.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/global_place.tcl flow/scripts/port_registers.tcl \
+		flow/scripts/scan_stitch.tcl
 $(B)/4_1_global.odb: $(B)/4_1_global.inputs
 	$(call openroad_stage,global_place)
 

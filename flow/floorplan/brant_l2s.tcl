@@ -86,7 +86,12 @@ proc ports_like {pattern} {
 
 set ingress_top [expr {$die_height - $tag_height}]
 place_pin_line [ports_like req_*] left M4 1.0 [expr {$ingress_top - 1.0}]
-place_pin_line [ports_like rsp_*] right M4 1.0 [expr {$die_height - 1.0}]
+
+# Response data leaves S2 in the spine, and each response output register sits in the east strip beside its pin.
+# Spread over the full height, the outermost registers were 120 um up or down the strip from the spine and missed
+# setup by 115 ps after repair, so the pins stand within 40 um of the spine.
+set spine_middle [expr {($south_y + $bank_height + $north_y) / 2}]
+place_pin_line [ports_like rsp_*] right M4 [expr {$spine_middle - $spine / 2 - 40.0}] [expr {$spine_middle + $spine / 2 + 40.0}]
 place_pin_line [ports_like mem_*] top M7 1.0 [expr {$west_x + $bank_width - 1.0}]
 set middle [expr {$west_x + $bank_width + $gap / 2}]
 set test_pins [concat [ports_like scan_in*] [ports_like scan_out*] rst_n scan_en]

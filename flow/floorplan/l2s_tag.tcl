@@ -82,14 +82,19 @@ proc place_pin_row {names x_start x_end} {
     }
 }
 
+# Scan pins go at the east end, because they run unregistered to the slice's test pins at the middle of its south
+# edge, 390 um away from the west end.
 set west {}
 set east {}
+set scan {}
 foreach port [get_ports *] {
     set name [get_name $port]
     if {$name eq "clk"} {
         continue
     }
-    if {[regexp {^(iss_|wb_sent_|claim|stall|rst_n|scan_)} $name]} {
+    if {[string match scan_* $name]} {
+        lappend scan $name
+    } elseif {[regexp {^(iss_|wb_sent_|claim|stall|rst_n)} $name]} {
         lappend west $name
     } else {
         lappend east $name
@@ -98,4 +103,4 @@ foreach port [get_ports *] {
 set middle [expr {$margin + $core_width / 2}]
 place_pin_row [lsort -dictionary $west] $margin [expr {$middle - 0.5}]
 place_pin_row clk [expr {$middle - 0.5}] [expr {$middle + 0.5}]
-place_pin_row [lsort -dictionary $east] [expr {$middle + 0.5}] [expr {$margin + $core_width}]
+place_pin_row [concat [lsort -dictionary $east] [lsort -dictionary $scan]] [expr {$middle + 0.5}] [expr {$margin + $core_width}]

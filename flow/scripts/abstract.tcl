@@ -14,4 +14,18 @@ estimate_parasitics -placement
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }
-write_timing_model -library_name ${level}_[string tolower $corner] $build/$level.[string tolower $corner].lib
+set view $build/$level.[string tolower $corner].lib
+write_timing_model -library_name ${level}_[string tolower $corner] $view
+
+# Clock tree paths of zero
+# The arcs count from an ideal clock at the registers, but the model's clock tree paths are the unbuilt gated clock
+# nets' delays (1.2 ns in a bank). The top subtracts those from every output arc, so they are set to zero until the
+# views are written from a built tree.
+set handle [open $view]
+set text [read $handle]
+close $handle
+regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*} \
+    $text {\10.00000\20.00000} text
+set handle [open $view w]
+puts -nonewline $handle $text
+close $handle

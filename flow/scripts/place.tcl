@@ -5,21 +5,33 @@ read_libraries SS
 read_constraints func
 set_wire_parasitics
 set_routing_layers -signal M2-$settings(route_top_layer) -clock M4-$settings(route_top_layer)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 
-# Electrical repair
-# The scan enable is released from its case analysis here, because repair leaves a constant net unbuffered and it
-# drives every scan flop. The functional value is set again for the report.
+# SLVT is free from here, for repair only. Scan flops may be sized up, but not swapped for the falling-edge SDFL.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+
+# Port buffers
+# buffer_ports skips an input under case analysis, so scan_en is released first.
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-global_connect
 
-# Legal placement
-detailed_placement
+# Repair and legal placement, twice
+# The scan enable is free during electrical repair, because repair leaves a constant net unbuffered and it drives
+# every scan flop. Setup is then repaired in func. Repair puts buffers along a long net's straight path, which at the
+# top crosses the partitions, and each must move off its partition, up to half a bank's height (59 um) or width
+# (97 um), where the default stops at 27 um. Those moves undo some of the repair, so a second round repairs from the
+# legal positions.
+foreach round {1 2} {
+    if {$round > 1} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    estimate_parasitics -placement
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup
+    detailed_placement -max_displacement {100 60}
+}
+global_connect
 optimize_mirroring
 check_placement -verbose
 

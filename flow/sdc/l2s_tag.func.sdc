@@ -35,9 +35,9 @@ set_input_delay {*}$outside -min 0 [get_ports $address_names]
 # Scan ports pass through the top unregistered, so they carry the top's test-pin budget and its wire
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 570 $scan_inputs
+set_input_delay {*}$outside -max 720 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 570 $scan_outputs
+set_output_delay {*}$outside -max 720 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # Issue fields, write-back status, reset and scan enable, registered on entry

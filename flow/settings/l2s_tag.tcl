@@ -13,11 +13,12 @@ set settings(keepout_x)       0.54
 set settings(keepout_y)       0.54
 set settings(growth)          1.25
 set settings(pin_layer)       M5
-set settings(scan_chains)     6
 
 # Power
 set settings(supply_top_layer) M6
 
 # Placement and routing
+set settings(port_reach)      20.0
 set settings(density)         0.65
+set settings(global_place_options) {}
 set settings(route_top_layer) M6

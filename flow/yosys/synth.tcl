@@ -7,17 +7,21 @@ set lib_dir  $::env(PLATFORM_DIR)/lib/NLDM
 set period   $::env(CLOCK_PERIOD)
 
 # Cell views
+# LVT is named first and gives the flops, whose clock-to-QN is a quarter shorter than RVT's at SS. Every partition
+# port has a register on it, so that delay is spent twice on each boundary path.
 set logic_libs {}
-foreach vt {R L} {
+foreach vt {L R} {
     set tag [expr {$vt eq "R" ? "RVT" : "LVT"}]
     foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz} {
         lappend logic_libs $lib_dir/asap7sc7p5t_[format $group $tag]
     }
 }
-set flop_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 foreach lib [concat $logic_libs [list $flop_lib]] {
     read_liberty -lib $lib
 }
+# The clock gate wrapper instantiates the RVT ICG by name
+read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
     read_liberty -lib $lib_dir/$macro.lib
 }

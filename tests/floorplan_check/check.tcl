@@ -249,8 +249,30 @@ set chains [expr {$open_scan_inputs == 0 ? "stitched" : ($open_scan_inputs == $s
 if {$chains eq "partly stitched"} {
     fail "$open_scan_inputs of $scan_flops scan inputs are open"
 }
-if {$chains eq "stitched" && $scan_flops > 1200 * $settings(scan_chains)} {
-    fail "$scan_flops scan flops on $settings(scan_chains) chains make a chain longer than 1,200"
+# Each chain is traced from its scan_in bit along SI and QN. Bits that feed a partition's pins are not the level's own.
+if {$chains eq "stitched"} {
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]] || [set net [$bterm getNet]] eq "NULL"} {
+            continue
+        }
+        set length 0
+        while {$net ne "NULL" && $length <= 1200} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                    set next [[[$iterm getInst] findITerm QN] getNet]
+                }
+            }
+            if {$next eq "NULL"} {
+                break
+            }
+            incr length
+            set net $next
+        }
+        if {$length > 1200} {
+            fail "the chain from [$bterm getName] has $length flops, over 1,200"
+        }
+    }
 }
 
 puts [format "floorplan check %s: utilization %.1f%%, %d macros, keep-outs %s, %d scan flops (%s), %s" \
