@@ -73,7 +73,9 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "l2s_tag",
+    "l2s_bank"
   ],
   "platform": "asap7",
   "flow": {

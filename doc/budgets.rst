@@ -44,13 +44,13 @@ output buffer take about 150 ps at SS, and we give the partition 195 ps:
 
     delay = 943 ps - 28 ps - 195 ps = 720 ps
 
-That leaves the top 250 ps. The longest wire is the tag's, since its scan pins
-sit at the west end of its south edge, about 390 um from the test pins at the
-middle of the slice's south edge (250 um east along the spine and 135 um down
-the channel between the bank columns). At placement the top's buffered wire
-took about 380 ps there, so the tag's scan ports miss at the top by about 130 ps
-with placement estimates. The banks' scan pins are 220 to 250 um from the test
-pins and fit.
+That leaves the top 250 ps. The longest wire is the tag's. Its scan pins sit at
+the east end of its south edge, about 350 um from the test pins at the middle
+of the slice's south edge (215 um east along the spine and 140 um down the
+channel between the bank columns). At placement the tag's ``scan_out`` arc was
+188 ps and the top's buffered wire took 311 ps, so those ports miss at the top
+by up to 54 ps with placement estimates. The banks' scan pins are 220 to 250 um
+from the test pins and fit (7 ps to spare on ``u_bank0``).
 
 The far end of the top's share is the write-back path from bank 1 to the memory
 port at the west end of the spine, about 400 um of wire. It fits in 665 ps only

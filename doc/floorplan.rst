@@ -175,7 +175,8 @@ The tag's pins are all on its south edge on M5, which faces the ingress region
 and the spine. The issue port, claims, stall and write-back status sit in the
 west half, nearest the issue mux, ``clk`` in the middle, and the decision
 register, release acknowledge and epoch status in the east half, nearest
-station S1.
+station S1. The scan pins sit at the east end, because they run unregistered to
+the slice's test pins at the middle of its south edge.
 
 Sizes and utilization
 ---------------------
@@ -261,7 +262,7 @@ registers go to the north ends of the channels on either side of bank 0.
      - 230
      - 0
    * - ``brant_l2s``
-     - 1,174
+     - 1,173
      - 18
 
 Scan chains
@@ -302,7 +303,8 @@ timing passes than the partitions, or it diverges, and these are set in
 Placed timing is at SS in the functional mode with ideal clocks, scan flops and
 clock gates in the netlist, 5% derates (10% on the memories), 28 ps of setup
 uncertainty and wire estimates from placement. The top reads the partitions'
-placed views.
+placed views. Its worst paths are the tag's scan outputs to the slice's test
+pins (see the scan ports in the partition budgets).
 
 .. list-table:: Placed results
    :header-rows: 1
@@ -320,17 +322,17 @@ placed views.
      - 0
      - 0.0%
    * - ``l2s_tag``
-     - 19,174
+     - 19,165
      - 47.6%
-     - +0.1
+     - +2.9
      - 0
-     - 0.2%
+     - 0.4%
    * - ``brant_l2s``
-     - TOP_CELLS
-     - TOP_UTIL
-     - TOP_WNS
-     - TOP_TNS
-     - TOP_SLVT
+     - 42,757
+     - 36.0%
+     - -54.0
+     - -400.2
+     - 0.8%
 
 Power grid
 ----------

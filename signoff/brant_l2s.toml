@@ -31,3 +31,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chained by location after placement"
+
+[[macro]]
+name = "l2s_tag"
+lef = "build/l2s_tag/l2s_tag.lef"
+gds = "build/l2s_tag/final.gds"
+lib = { slow = "build/l2s_tag/l2s_tag.ss.lib", typical = "build/l2s_tag/l2s_tag.tt.lib", fast = "build/l2s_tag/l2s_tag.ff.lib" }
+
+[[macro]]
+name = "l2s_bank"
+lef = "build/l2s_bank/l2s_bank.lef"
+gds = "build/l2s_bank/final.gds"
+lib = { slow = "build/l2s_bank/l2s_bank.ss.lib", typical = "build/l2s_bank/l2s_bank.tt.lib", fast = "build/l2s_bank/l2s_bank.ff.lib" }

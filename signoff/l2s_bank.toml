@@ -32,14 +32,14 @@ reason = "scan flops are swapped in at the floorplan and chained by location aft
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.570]
+input_ns = [0.0, 0.720]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.570]
+output_ns = [0.0, 0.720]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -100,14 +100,14 @@ load_ff = 10
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.570]
+input_ns = [0.0, 0.720]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.570]
+output_ns = [0.0, 0.720]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

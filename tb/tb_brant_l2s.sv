@@ -1826,6 +1826,45 @@ module tb_brant_l2s;
     final_checks();
   endtask
 
+  // A read-modify-write chain holds one bank while loads queue behind it. Loads to the
+  // other banks follow, so that the held loads leave together with theirs.
+  task automatic bursts_behind_merges();
+    bit [39:0] lines[4][9];
+    int handle;
+    int held;
+    int others;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int line = 0; line < 9; line++) begin
+        lines[bank][line] = address(26'h820 + 26'(line), 110 + line, bank);
+        handle = store(lines[bank][line], random_data());
+      end
+    end
+    wait_quiet();
+    for (int merges = 2; merges <= 3; merges++) begin
+      for (int loads = 6; loads <= 8; loads++) begin
+        for (int round = 0; round < 8; round++) begin
+          held = round % 4;
+          for (int k = 0; k < merges; k++) begin
+            handle = store(lines[held][0], random_data(), random_byte_enable());
+          end
+          for (int k = 0; k < loads; k++) begin
+            handle = load(lines[held][urange(1, 8)]);
+          end
+          for (int k = 0; k < 3 * loads; k++) begin
+            others = (held + 1 + k % 3) % 4;
+            handle = load(lines[others][urange(1, 8)]);
+          end
+          wait_quiet();
+        end
+      end
+    end
+  endtask
+
+  task automatic test_bursts();
+    bursts_behind_merges();
+    final_checks();
+  endtask
+
   // Run
 
   task automatic configure();
@@ -1974,6 +2013,7 @@ module tb_brant_l2s;
       "ecc":      test_ecc();
       "review":   test_review();
       "epoch":    test_epoch();
+      "bursts":   test_bursts();
       default:    fail({"unknown test ", test_name});
     endcase
 

@@ -94,7 +94,19 @@ set spine_middle [expr {($south_y + $bank_height + $north_y) / 2}]
 place_pin_line [ports_like rsp_*] right M4 [expr {$spine_middle - $spine / 2 - 40.0}] [expr {$spine_middle + $spine / 2 + 40.0}]
 place_pin_line [ports_like mem_*] top M7 1.0 [expr {$west_x + $bank_width - 1.0}]
 set middle [expr {$west_x + $bank_width + $gap / 2}]
-set test_pins [concat [ports_like scan_in*] [ports_like scan_out*] rst_n scan_en]
+# The tag's chains stand at the west end of the south edge, below the ingress region. From the middle of the
+# edge their outputs crossed 350 um of the top and missed the test-pin budget by 7 ps after repair.
+set tag_scan {}
+foreach bit {16 17 18 19 20 21} {
+    lappend tag_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+place_pin_line $tag_scan bottom M7 [expr {$margin + 10.0}] [expr {$margin + 40.0}]
+set test_pins {}
+foreach name [concat [ports_like scan_in*] [ports_like scan_out*] rst_n scan_en] {
+    if {$name ni $tag_scan} {
+        lappend test_pins $name
+    }
+}
 set half [expr {[llength $test_pins] / 2}]
 place_pin_line [concat [lrange $test_pins 0 [expr {$half - 1}]] clk [lrange $test_pins $half end]] bottom M7 \
     [expr {$middle - 15.0}] [expr {$middle + 15.0}]

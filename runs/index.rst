@@ -1,0 +1,93 @@
+Runs
+====
+
+Every run that decided something is listed here, with its record. Timing is
+placed timing at SS in the ``func`` mode with ideal clocks, placement wire
+estimates, 5% derates (10% on the memories) and 28 ps of uncertainty. No run
+has yet reached the clock tree, so hold, routing overflow and DRC have not been
+measured. Every figure through a memory rests on the kit's typical-only
+abstract and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells (synthesis / placed)
+   * - place-1
+     - ``l2s_bank``
+     - detailed placement, no repair
+     - -142.8
+     - -754.6
+     - not run
+     - not run
+     - not run
+     - 18,275 / 23,643
+   * - place-1
+     - ``l2s_tag``
+     - detailed placement, no repair
+     - -204.4
+     - -41,085
+     - not run
+     - not run
+     - not run
+     - 14,098 / 19,631
+   * - place-1
+     - ``brant_l2s``
+     - power grid
+     - not timed
+     -
+     - not run
+     - not run
+     - not run
+     - 28,462 / -
+   * - place-2
+     - ``l2s_bank``
+     - detailed placement with repair
+     - +8.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,826 / 25,294
+   * - place-2
+     - ``l2s_tag``
+     - detailed placement with repair
+     - +2.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,909 / 19,165
+   * - place-2
+     - ``brant_l2s``
+     - detailed placement with repair
+     - -54.0
+     - -400.2
+     - not run
+     - not run
+     - not run
+     - 28,660 / 42,757
+   * - place-3
+     - ``brant_l2s``
+     - detailed placement with repair
+     - -45.0
+     - -261.9
+     - not run
+     - not run
+     - not run
+     - 28,660 / 42,775
+
+Records:
+
+* `First synthesis <synthesis_first.rst>`_: cells per level, ``QUEUE_DEPTH``
+  and the scan chain count.
+* `Placement <placement.rst>`_: place-1 to place-3.
+* `Bench and models <bench_closure.rst>`_: the bench on the assembled slice,
+  the protocol models and the first mutant run.
