@@ -76,7 +76,9 @@ and M7.
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M7
-     - 30 um around the channel between the bank columns, ``clk`` in the middle
+     - 30 um around the channel between the bank columns, ``clk`` in the middle;
+       the tag's chains (``scan_in[21:16]``, ``scan_out[21:16]``) at the west
+       end, below the ingress region
 
 Response data leaves station S2 in the spine, and each response output register
 sits in the east strip beside its pin. The response pins therefore stand close
@@ -176,7 +178,7 @@ and the spine. The issue port, claims, stall and write-back status sit in the
 west half, nearest the issue mux, ``clk`` in the middle, and the decision
 register, release acknowledge and epoch status in the east half, nearest
 station S1. The scan pins sit at the east end, because they run unregistered to
-the slice's test pins at the middle of its south edge.
+the slice's test pins at the west end of its south edge.
 
 Sizes and utilization
 ---------------------
@@ -303,8 +305,9 @@ timing passes than the partitions, or it diverges, and these are set in
 Placed timing is at SS in the functional mode with ideal clocks, scan flops and
 clock gates in the netlist, 5% derates (10% on the memories), 28 ps of setup
 uncertainty and wire estimates from placement. The top reads the partitions'
-placed views. Its worst paths are the tag's scan outputs to the slice's test
-pins (see the scan ports in the partition budgets).
+placed views. Its worst paths are its own scan outputs to the test pins. The
+tag's chains were the worst while their pins stood at the middle of the south
+edge, 350 um away, and they moved to the west end for that reason.
 
 .. list-table:: Placed results
    :header-rows: 1
@@ -328,11 +331,11 @@ pins (see the scan ports in the partition budgets).
      - 0
      - 0.4%
    * - ``brant_l2s``
-     - 42,757
-     - 36.0%
-     - -54.0
-     - -400.2
-     - 0.8%
+     - 42,775
+     - 35.9%
+     - -45.0
+     - -261.9
+     - 0.7%
 
 Power grid
 ----------
