@@ -9,7 +9,8 @@ handled the same way and follow in a second table. The specification and
 
 A row is covered by a testbench run (``+test=NAME``), by a layout run recorded
 under ``runs/``, or by the Murphi models (``make model``). Its status stays
-open until that run has passed on the current design.
+open until that run has passed on the current design. Run names are those of
+the run records under ``runs/``.
 
 Plan review
 -----------
@@ -34,7 +35,7 @@ Plan review
        but not yet written.
      - ``+test=review`` (partial stores, a load and a write-back read to one
        sector at every cycle offset), ``make model``
-     - open
+     - passed (bench-2, model)
    * - 2
      - A release arrives while a walk for an earlier release is at set 64. A
        store has dirtied set 10 after the first release, the raised bound
@@ -45,7 +46,7 @@ Plan review
        current set, and each release is acknowledged after its own lap.
      - ``+test=epoch`` (release during a walk, then the memory image),
        ``make model``
-     - open
+     - passed (bench-2, model)
    * - 3
      - A sector filled at epoch 0 is only ever hit. After 255 releases and
        acquires the counter needs the floor to move, no walk is running, and
@@ -55,7 +56,7 @@ Plan review
        epochs of the floor.
      - ``+test=epoch`` (more than 256 releases and acquires with an untouched
        clean sector), ``make model`` with a narrow counter
-     - open
+     - passed (bench-2, model)
    * - 4
      - A miss read leaves at epoch 10, an acquire records 10, and the fill is
        stamped 11 on arrival. A later load hits on data that memory may have
@@ -64,7 +65,7 @@ Plan review
      - Each MSHR records the epoch when its read is sent, and the fill is
        stamped with it.
      - ``+test=epoch`` (acquire with a fill in flight), ``make model``
-     - open
+     - passed (bench-2, model)
    * - 5
      - Nine line misses to one set within a memory round trip. Pseudo-LRU
        picks way 0 again, and the ninth line is tagged over a pending fill,
@@ -74,7 +75,7 @@ Plan review
        miss with all ways busy is rewound.
      - ``+test=review`` (nine or more misses to one set with delayed fills),
        ``make model``
-     - open
+     - passed (bench-2, model)
    * - 6
      - A second load to a sector whose fill is in flight is rewound, and the
        ingress stalls all later requests, hits to other banks included, for
@@ -85,7 +86,7 @@ Plan review
        fill. A rewind happens only when a list or buffer is full.
      - ``+test=review`` (hits to other banks go on while requests wait),
        ``+test=random``
-     - open
+     - passed (bench-2)
    * - 7
      - A partial store to a word with a double-bit error re-encodes it with
        fresh check bits, and a write-back sends it to memory as good data. A
@@ -96,7 +97,7 @@ Plan review
        the error.
      - ``+test=ecc`` (a double error through a partial store, a write-back
        and a poisoned fill)
-     - open
+     - passed (bench-2)
    * - 8
      - The slice is reset alone while its partners keep their credit counts.
        Requests are dropped or overrun, the first response and miss after
@@ -107,7 +108,7 @@ Plan review
        memory ID carries a generation bit that flips at each reset.
      - ``+test=reset`` (reset in mid-traffic on every link and an access in
        the first cycle after), four-state reset simulation
-     - open
+     - passed (bench-2, reset simulation)
    * - 9
      - Eight data macros and the check stack leave 6.9 um for each of five
        pin channels in a bank. One channel needs 523 wires against about 310
@@ -117,7 +118,7 @@ Plan review
        macros with the same bits face each other across channels of about
        9 um, word logic beside its macros, bank about 192 x 100 um.
      - Bank floorplan and global-route run (no overflow, congestion map)
-     - open
+     - open: placed (place-2), not yet routed
    * - 10
      - A tag column of full height routes to M6 and leaves the top no track
        from west to east, so clock, reset, scan and credit returns cannot
@@ -127,7 +128,7 @@ Plan review
        the south half, with the spine between them. Store data goes from the
        ingress to S1 directly.
      - Top floorplan and global-route run, clock tree built to the ingress
-     - open
+     - open: placed (place-3), not yet routed
    * - 11
      - A response slot is held 11 cycles against 8 skid entries, which caps
        throughput at 0.73 a cycle. A bank-queue slot is held about 7 cycles,
@@ -137,7 +138,7 @@ Plan review
        holds the responses. ``QUEUE_DEPTH`` covers the bank's loop, and a
        smaller depth is a stated loss.
      - ``+test=workload`` (sustained figure and a one-bank stream)
-     - open
+     - passed (bench-2)
    * - 12
      - The ingress needs about 4,500 flops at 12 entries, 75% of a 12 um
        strip, and the top's flops come near 8,000 against 13,000 planned
@@ -148,7 +149,7 @@ Plan review
        estimate is corrected at first synthesis.
      - First synthesis (cells per level) and the top placement run (density
        of the ingress region)
-     - open
+     - measured (synthesis-first): top 28,660 cells against 13,000 planned
    * - 13
      - The top's M8 straps and the tag's M6 straps both run west to east, so
        they do not cross, and a via stack lands only where two straps happen
@@ -156,7 +157,7 @@ Plan review
      - high
      - The top adds M7 straps over the tag, which cross both.
      - Top grid check and static drop run (2% at the top, 1% in the tag)
-     - open
+     - open: drop not yet run
 
 Later changes
 -------------
@@ -180,7 +181,7 @@ Later changes
        has landed and replays as a hit. Waiting loads are answered from the
        bank's fill register.
      - ``+test=review``, ``make model``
-     - open
+     - passed (bench-2, model)
    * - 15
      - A load accepted after an acquire finds a fill in flight whose read left
        before the acquire, and is answered with that data.
@@ -189,7 +190,7 @@ Later changes
        the acquire's or older is rewound until the fill lands, and then
        misses on the age check.
      - ``+test=epoch``, ``make model``
-     - open
+     - passed (bench-2, model)
    * - 16
      - A release is acknowledged while an earlier store still waits on a fill
        or an eviction is still queued, so memory lacks data that the release
@@ -199,7 +200,7 @@ Later changes
        are stamped with their acceptance epoch, and a release is acknowledged
        only after all write-backs queued before its lap ended have left.
      - ``+test=epoch``, ``make model``
-     - open
+     - passed (bench-2, model)
    * - 17
      - Hits arrive in each cycle, the walker and the fills get no slot, and
        a release does not complete.
@@ -207,7 +208,7 @@ Later changes
      - Fills and list steps take priority at the issue mux, and a walker or
        sweep step takes a slot after eight refused cycles.
      - ``+test=epoch`` (release under continuous hits), ``+test=workload``
-     - open
+     - passed (bench-2)
    * - 18
      - The floor rises past epochs still held by the last acquire or by
        MSHRs, and old clean data or a late fill then looks newer than the
@@ -217,7 +218,7 @@ Later changes
        or before the acquire instead of restamping them, and marks the acquire
        invalid once the floor passes it.
      - ``+test=epoch``, ``make model``
-     - open
+     - passed (bench-2, model)
    * - 19
      - A read is still in the memory controller across two resets. The
        generation bit has come back to its old value, and the old response is
@@ -227,4 +228,52 @@ Later changes
        accepted before ``mem_link_up`` fell. The generation bit stays as a
        second guard against a single reset.
      - ``+test=reset`` (two resets in a row with reads outstanding)
-     - open
+     - passed (bench-2)
+   * - 20
+     - Fills and tag claims took a response credit at issue. The array
+       clear ran before any credit was granted, and a release holding its
+       credit could starve the walk that it waits for.
+     - high
+     - Only operations that answer (ingress requests and list steps) reserve
+       a response credit.
+     - ``+test=random`` seed 2 (two credits)
+     - passed (bench-2)
+   * - 21
+     - Two releases held both response credits while a miss waited for its
+       fill. The fill's list step waited for a credit and held back every
+       claim behind it, so the walker never ran and nothing completed.
+     - high
+     - Normal claims enter as ``iss_source`` 3 and pass a list step that
+       waits for a credit.
+     - ``+test=random`` seed 2
+     - passed (bench-2)
+   * - 22
+     - S2 gave each bank two skid entries against a credit loop of four
+       cycles, so a stream of hits to one bank ran at half rate.
+     - medium
+     - Four skid entries per bank.
+     - ``+test=workload`` (one-bank stretches)
+     - passed (bench-2)
+   * - 23
+     - At first synthesis the bank had 7,812 flops and the top 15,126,
+       more than six and twelve chains of 1,200 can hold.
+     - medium
+     - 8 chains per bank, 6 in the tag and 16 in the top (54 in all).
+     - floorplan check (chains traced, longest 1,073)
+     - passed (place-2)
+   * - 24
+     - A sector written back by one release's walk, stored again and
+       written back in a second release's lap could leave the memory port
+       after the second write-back, so memory kept the older data.
+     - high
+     - Each bank's write-backs leave the memory port in arrival order.
+     - ``make model``; no bench case yet
+     - open: bench case to add
+   * - 25
+     - The drain of 4,096 dirty sectors has about 60 cycles of margin left
+       under its 4,300-cycle limit with 12 write-back table entries.
+     - low
+     - None yet; the 4-bit entry numbers allow 16 entries if the margin is
+       lost.
+     - ``+test=drain``
+     - passed (bench-2, 4,241 cycles)
