@@ -65,7 +65,8 @@
       "+test=reset",
       "+test=ecc",
       "+test=review",
-      "+test=epoch"
+      "+test=epoch",
+      "+test=aging"
     ]
   },
   "spec": "doc/specification.rst",

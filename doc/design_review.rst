@@ -277,3 +277,25 @@ Later changes
        lost.
      - ``+test=drain``
      - passed (bench-2, 4,241 cycles)
+   * - 26
+     - A stream to one bank that mixes loads and full-sector stores is not
+       accepted at one request a cycle: 1,000 requests took 1,175 to 1,211
+       cycles with a quarter stores and 1,320 to 1,347 with half, and a load
+       waited up to 26 cycles. A store's write takes the single-port array
+       four cycles after issue, and reads behind it wait for that cycle.
+     - medium
+     - None yet. Streams spread over the four banks, as in the workload, are
+       not affected.
+     - a one-bank mixed stream, measured with the bench while adding tests
+     - open
+   * - 27
+     - With the same seed, one bench run (a burst of loads queued behind
+       read-modify-writes, since withdrawn) took 4,892 cycles on the RTL and
+       4,924 on the netlist that the mutant check simulates, first differing
+       at ``req_credit`` in cycle 2,325.
+     - medium
+     - Not yet found. Gate-level simulation of the synthesized and final
+       netlists, part of the first full pass, must show whether synthesis and the
+       RTL disagree.
+     - gate-level runs, not yet run
+     - open

@@ -225,7 +225,8 @@ Response status
      - A single-bit error was corrected in the data read
    * - 2
      - uncorrectable
-     - A 64-bit word read had two or more bits in error, or was poisoned
+     - A 64-bit word read had two bits in error, or was poisoned (three or
+       more bits in error can be miscorrected, as with any SEC-DED code)
    * - 3
      - request error
      - The opcode or address was not valid; nothing was changed

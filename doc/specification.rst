@@ -314,8 +314,8 @@ Each 64-bit word is protected by a SEC-DED code with 8 check bits, kept in
 the bank's 256x32 memories. The bank encodes each data write (``WRITE``,
 ``MERGE``, ``FILL``) and decodes each read between the raw data register and
 the output register. A word with a single-bit error is corrected, and the
-response or acknowledge reports corrected. A word with two or more bits in
-error is uncorrectable.
+response or acknowledge reports corrected. A word with two bits in error is
+uncorrectable (three or more can be miscorrected, as with any SEC-DED code).
 
 An uncorrectable word stays uncorrectable. A partial store that reads
 such a word merges its bytes, writes the word back poisoned and answers

@@ -32,7 +32,8 @@ package l2s_model_pkg;
     EXPECT_FIXED,
     EXPECT_EXTERNAL,
     EXPECT_EPOCH,
-    EXPECT_RELEASE
+    EXPECT_RELEASE,
+    EXPECT_COUNT
   } expect_kind_t;
 
   // One request as it was accepted on the request link
@@ -65,6 +66,7 @@ package l2s_model_pkg;
     bit           epoch_a_valid;
     longint       epoch_total;
     bit           walk_idle;
+    bit [31:0]    count_low;
   } expect_t;
 
   function automatic bit [63:0] mix64(bit [63:0] value);
@@ -156,6 +158,12 @@ package l2s_model_pkg;
 
     bit [31:0] err_corrected;
     bit [31:0] err_uncorrectable;
+    // An error logged between a counter write and its acknowledge may or may
+    // not be counted, so the model keeps a lower bound beside each count.
+    bit [31:0] corrected_low;
+    bit [31:0] uncorrectable_low;
+    bit        corrected_written;
+    bit        uncorrectable_written;
     bit [63:0] err_address;
     bit [31:0] ecc_inject;
 
@@ -181,6 +189,10 @@ package l2s_model_pkg;
       releases_open = 0;
       err_corrected = 0;
       err_uncorrectable = 0;
+      corrected_low = 0;
+      uncorrectable_low = 0;
+      corrected_written = 0;
+      uncorrectable_written = 0;
       err_address = 0;
       ecc_inject = 0;
     endfunction
@@ -248,9 +260,15 @@ package l2s_model_pkg;
         if (err_uncorrectable != 32'hFFFF_FFFF) begin
           err_uncorrectable++;
         end
+        if (!uncorrectable_written && uncorrectable_low != 32'hFFFF_FFFF) begin
+          uncorrectable_low++;
+        end
       end else begin
         if (err_corrected != 32'hFFFF_FFFF) begin
           err_corrected++;
+        end
+        if (!corrected_written && corrected_low != 32'hFFFF_FFFF) begin
+          corrected_low++;
         end
       end
       err_address = {1'b1, uncorrectable, 27'd0, sector};
@@ -311,6 +329,7 @@ package l2s_model_pkg;
       result.epoch_a_valid = 0;
       result.epoch_total = 0;
       result.walk_idle = 0;
+      result.count_low = 0;
       return result;
     endfunction
 
@@ -420,8 +439,20 @@ package l2s_model_pkg;
           end else begin
             case (index)
               REG_ID:                result.data[63:0] = ID_VALUE;
-              REG_ERR_CORRECTED:     result.data[63:0] = {32'd0, err_corrected};
-              REG_ERR_UNCORRECTABLE: result.data[63:0] = {32'd0, err_uncorrectable};
+              REG_ERR_CORRECTED: begin
+                result.data[63:0] = {32'd0, err_corrected};
+                result.count_low = corrected_low;
+                if (corrected_low != err_corrected) begin
+                  result.kind = EXPECT_COUNT;
+                end
+              end
+              REG_ERR_UNCORRECTABLE: begin
+                result.data[63:0] = {32'd0, err_uncorrectable};
+                result.count_low = uncorrectable_low;
+                if (uncorrectable_low != err_uncorrectable) begin
+                  result.kind = EXPECT_COUNT;
+                end
+              end
               REG_ERR_ADDRESS:       result.data[63:0] = err_address;
               REG_ECC_INJECT:        result.data[63:0] = {32'd0, ecc_inject};
               REG_EPOCH: begin
@@ -443,8 +474,16 @@ package l2s_model_pkg;
             result = request_error(result);
           end else begin
             case (index)
-              REG_ERR_CORRECTED:     err_corrected = request.data[31:0];
-              REG_ERR_UNCORRECTABLE: err_uncorrectable = request.data[31:0];
+              REG_ERR_CORRECTED: begin
+                err_corrected = request.data[31:0];
+                corrected_low = request.data[31:0];
+                corrected_written = 1;
+              end
+              REG_ERR_UNCORRECTABLE: begin
+                err_uncorrectable = request.data[31:0];
+                uncorrectable_low = request.data[31:0];
+                uncorrectable_written = 1;
+              end
               REG_ERR_ADDRESS:       err_address = 0;
               REG_ECC_INJECT:        ecc_inject = request.data[31:0];
               default:               result = request_error(result);
@@ -483,6 +522,14 @@ package l2s_model_pkg;
 
       if (expected.logged && (status == ST_CORRECTED || status == ST_UNCORRECTABLE)) begin
         log_error(expected.sector, status == ST_UNCORRECTABLE);
+      end
+
+      if (expected.opcode == OP_CFG_WRITE && status == ST_OK) begin
+        if (expected.sector[4:0] == REG_ERR_CORRECTED) begin
+          corrected_written = 0;
+        end else if (expected.sector[4:0] == REG_ERR_UNCORRECTABLE) begin
+          uncorrectable_written = 0;
+        end
       end
 
       case (expected.kind)
@@ -525,6 +572,14 @@ package l2s_model_pkg;
           end
         end
 
+        EXPECT_COUNT: begin
+          if (data[255:32] != 0 || data[31:0] < expected.count_low || data[31:0] > expected.data[31:0]) begin
+            return $sformatf("configuration read of register %0d returned %h, expected %h to %h",
+                             expected.sector[4:0], data, expected.count_low, expected.data[31:0]);
+          end
+          settle_count(expected, data[31:0]);
+        end
+
         EXPECT_EPOCH: begin
           message = check_epoch(expected, data);
           if (message != "") begin
@@ -546,6 +601,19 @@ package l2s_model_pkg;
         end
       endcase
       return "";
+    endfunction
+
+    // A count read within its bounds becomes the model's, unless an error was logged since
+    function void settle_count(expect_t expected, bit [31:0] value);
+      if (expected.sector[4:0] == REG_ERR_CORRECTED) begin
+        if (err_corrected == expected.data[31:0] && corrected_low == expected.count_low) begin
+          err_corrected = value;
+          corrected_low = value;
+        end
+      end else if (err_uncorrectable == expected.data[31:0] && uncorrectable_low == expected.count_low) begin
+        err_uncorrectable = value;
+        uncorrectable_low = value;
+      end
     endfunction
 
     // EPOCH fields that depend on timing are held to bounds only

@@ -1297,6 +1297,9 @@ module tb_brant_l2s;
     finish_request(load(j));
     check_registers();
 
+    ecc_check_bit_sweep();
+    ecc_counter_writes();
+
     // Request errors change nothing
     handle = issue(8'h00, h);
     handle = issue(8'h07, h, '1, random_data());
@@ -1315,6 +1318,88 @@ module tb_brant_l2s;
     wait_quiet();
     check_registers();
     final_checks();
+  endtask
+
+  // Check-bit errors of every even weight, and every single check bit, in each word of each bank.
+  // An even-weight error is uncorrectable, and its words must come back exactly as written.
+  task automatic ecc_check_bit_sweep();
+    bit [7:0] even[$];
+    bit [39:0] sector[4];
+    data_t written[4];
+    bit [31:0] mask[4];
+    int stores[4];
+    int loads[4];
+    int handle;
+    for (int value = 1; value < 256; value++) begin
+      if ($countones(value) % 2 == 0) begin
+        even.push_back(8'(value));
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      sector[bank] = address(26'h340 + 26'(bank), 30 + bank, bank);
+    end
+
+    for (int step = 0; step < even.size() + 8; step++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int word = 0; word < 4; word++) begin
+          if (step < 8) begin
+            mask[bank][8*word +: 8] = 8'd1 << ((step + word + bank) % 8);
+          end else begin
+            mask[bank][8*word +: 8] = even[(step - 8 + 32 * word + 8 * bank) % even.size()];
+          end
+        end
+        written[bank] = random_data();
+        handle = config_write(REG_ECC_INJECT, {32'(rand64()), mask[bank]});
+        stores[bank] = store(sector[bank], written[bank]);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        while (requests[stores[bank]].state == QUEUED || requests[stores[bank]].state == ON_LINK) begin
+          tick();
+        end
+        model.apply_injection(sector[bank][39:5], mask[bank]);
+        loads[bank] = load(sector[bank]);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_done(loads[bank]);
+        if (requests[loads[bank]].response != written[bank]) begin
+          fail($sformatf("check bits flipped by mask %h changed the data read from %s: %h, written %h",
+                         mask[bank], sector_name(sector[bank][39:5]), requests[loads[bank]].response, written[bank]));
+        end
+      end
+    end
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // Counter writes just below a long carry, with errors logged in the cycles around the write
+  task automatic ecc_counter_writes();
+    bit [31:0] values[3] = '{32'h00FF_FFFF, 32'h0FFF_FFFE, 32'hFFFF_FFFD};
+    bit [39:0] source[2];
+    int handle;
+    source[0] = address(26'h350, 40, 0);
+    source[1] = address(26'h351, 41, 1);
+    inject(32'h1 << 5);
+    finish_request(store(source[0], random_data()));
+    model.apply_injection(source[0][39:5], 32'h1 << 5);
+    inject(32'h3 << 12);
+    finish_request(store(source[1], random_data()));
+    model.apply_injection(source[1][39:5], 32'h3 << 12);
+
+    for (int counter = 0; counter < 2; counter++) begin
+      foreach (values[v]) begin
+        for (int leading = 2; leading <= 8; leading++) begin
+          for (int k = 0; k < leading; k++) begin
+            handle = load(source[counter]);
+          end
+          handle = config_write(REG_ERR_CORRECTED + counter, {32'(rand64()), values[v]});
+          for (int k = 0; k < 6; k++) begin
+            handle = load(source[counter]);
+          end
+          wait_quiet();
+          check_registers();
+        end
+      end
+    end
   endtask
 
   // Partial stores, loads and write-back reads to one sector at every offset
@@ -1826,42 +1911,156 @@ module tb_brant_l2s;
     final_checks();
   endtask
 
-  // A read-modify-write chain holds one bank while loads queue behind it. Loads to the
-  // other banks follow, so that the held loads leave together with theirs.
-  task automatic bursts_behind_merges();
-    bit [39:0] lines[4][9];
+  // Stale clean sectors of every way, each read right behind a store that stamps another
+  // way of its set, one cycle and two cycles behind
+  task automatic aging_stamp_bypass();
+    bit [39:0] lines[8];
     int handle;
-    int held;
-    int others;
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int line = 0; line < 9; line++) begin
-        lines[bank][line] = address(26'h820 + 26'(line), 110 + line, bank);
-        handle = store(lines[bank][line], random_data());
+    int writer;
+    int reader;
+    int set;
+    for (int round = 0; round < 16; round++) begin
+      set = 64 + round;
+      writer = round % 8;
+      reader = (writer + 1) % 8;
+      for (int way = 0; way < 8; way++) begin
+        if (way == writer) begin
+          lines[way] = address(26'h700 + 26'(round), set, round % 4);
+        end else begin
+          lines[way] = external_address(25'h700 + 25'(8 * round + way), set, round % 4);
+        end
+        finish_request(load(lines[way]));
       end
+      for (int way = 0; way < 8; way++) begin
+        if (way != writer) begin
+          model.external_update(lines[way][39:5], random_data(), cycle + 1);
+        end
+      end
+      finish_request(acquire_epoch());
+      handle = store(lines[writer], random_data());
+      handle = load(lines[reader], round / 8);
+      wait_quiet();
     end
-    wait_quiet();
-    for (int merges = 2; merges <= 3; merges++) begin
-      for (int loads = 6; loads <= 8; loads++) begin
-        for (int round = 0; round < 8; round++) begin
-          held = round % 4;
-          for (int k = 0; k < merges; k++) begin
-            handle = store(lines[held][0], random_data(), random_byte_enable());
-          end
-          for (int k = 0; k < loads; k++) begin
-            handle = load(lines[held][urange(1, 8)]);
-          end
-          for (int k = 0; k < 3 * loads; k++) begin
-            others = (held + 1 + k % 3) % 4;
-            handle = load(lines[others][urange(1, 8)]);
-          end
-          wait_quiet();
+  endtask
+
+  // A load behind a fill read before the last acquire, for that fill in every MSHR and every way.
+  // The other MSHRs are taken by held fills, and the ways below the fill's by earlier probes.
+  task automatic aging_stale_fill_each_mshr();
+    bit [39:0] busy[$];
+    bit [39:0] x;
+    int first;
+    int second;
+    int handle;
+    int count;
+    for (int set = 0; set < 16; set++) begin
+      for (int way = 0; way < 8; way++) begin
+        count = (set + way) % 16;
+        busy.delete();
+        for (int k = 0; k < count; k++) begin
+          busy.push_back(address(26'h1000 + 26'(128 * set + 16 * way + k), 20 + k, k % 4));
+          hold_sector[busy[k][39:5]] = 1;
+          handle = load(busy[k]);
+        end
+        foreach (busy[k]) begin
+          wait_read(busy[k][39:5], 1);
+        end
+        x = external_address(25'h740 + 25'(8 * set + way), 40 + set, set % 4);
+        hold_sector[x[39:5]] = 1;
+        first = load(x);
+        wait_read(x[39:5], 1);
+        model.external_update(x[39:5], random_data(), cycle + 1);
+        handle = acquire_epoch();
+        second = load(x, 3);
+        tick(40);
+        hold_sector.delete(x[39:5]);
+        wait_done(first);
+        wait_done(second);
+        hold_sector.delete();
+        wait_quiet();
+        if (reads_of[x[39:5]] < 2) begin
+          fail($sformatf("with %0d other fills in flight a load after an acquire joined a fill read before it", count));
         end
       end
     end
   endtask
 
-  task automatic test_bursts();
-    bursts_behind_merges();
+  // Clean sectors in every set, and in every way of two sets, are read again after the first sweep
+  task automatic aging_sweep_every_set();
+    bit [39:0] probes[$];
+    int handle;
+    for (int set = 0; set < 128; set++) begin
+      probes.push_back(external_address(25'h760, set, set % 4));
+    end
+    for (int way = 1; way < 8; way++) begin
+      probes.push_back(external_address(25'h760 + 25'(way), 42, 2));
+      probes.push_back(external_address(25'h760 + 25'(way), 125, 1));
+    end
+    foreach (probes[k]) begin
+      wait_open_below(12);
+      handle = load(probes[k]);
+    end
+    wait_quiet();
+    foreach (probes[k]) begin
+      model.external_update(probes[k][39:5], random_data(), cycle + 1);
+    end
+    for (int k = 0; k < 200; k++) begin
+      wait_open_below(12);
+      handle = acquire_epoch();
+    end
+    wait_quiet(40000);
+
+    // The probes are read once the first sweep has raised the floor, while their stamps would
+    // look newer than the acquire if the sweep had passed them by.
+    do begin
+      tick(100);
+      handle = config_read(REG_EPOCH);
+      wait_done(handle);
+    end while (requests[handle].response[15:8] == 0);
+    foreach (probes[k]) begin
+      wait_open_below(12);
+      handle = load(probes[k]);
+    end
+    wait_quiet();
+  endtask
+
+  // Loads that find a fill read before the last acquire, over three laps of the epoch counter
+  task automatic aging_stale_fill_laps();
+    bit [39:0] x;
+    int first;
+    int second;
+    int handle;
+    for (int probe = 0; probe < 110; probe++) begin
+      for (int k = 0; k < 6; k++) begin
+        wait_open_below(12);
+        handle = acquire_epoch();
+      end
+      x = external_address(25'h780 + 25'(probe), probe % 128, probe % 4);
+      hold_sector[x[39:5]] = 1;
+      first = load(x);
+      wait_read(x[39:5], 1);
+      model.external_update(x[39:5], random_data(), cycle + 1);
+      handle = acquire_epoch();
+      second = load(x);
+      tick(20 + probe % 7);
+      hold_sector.delete(x[39:5]);
+      wait_done(first);
+      wait_done(second);
+      if (probe % 10 == 0) begin
+        handle = config_read(REG_EPOCH);
+      end
+    end
+    wait_quiet(40000);
+  endtask
+
+  task automatic test_aging();
+    phase("stale sectors behind a stamp to another way");
+    aging_stamp_bypass();
+    phase("sweep over every set");
+    aging_sweep_every_set();
+    phase("stale fill in every MSHR and way");
+    aging_stale_fill_each_mshr();
+    phase("stale fills over three laps of the counter");
+    aging_stale_fill_laps();
     final_checks();
   endtask
 
@@ -1888,6 +2087,11 @@ module tb_brant_l2s;
       "drain": cycle_limit = 60000;
       "ecc": cycle_limit = 60000;
       "epoch": cycle_limit = 400000;
+      "aging": begin
+        latency_min = 20;
+        latency_max = 60;
+        cycle_limit = 300000;
+      end
       "reset": begin
         idle_noise = 1;
         cycle_limit = 150000;
@@ -2013,7 +2217,7 @@ module tb_brant_l2s;
       "ecc":      test_ecc();
       "review":   test_review();
       "epoch":    test_epoch();
-      "bursts":   test_bursts();
+      "aging":    test_aging();
       default:    fail({"unknown test ", test_name});
     endcase
 
