@@ -53,6 +53,8 @@ bench-2
 
 All 13 items pass. The last drain figure comes after the write-back ordering
 fix below, which narrows the memory port's choice of the next write-back.
+bench-3, with the ``+test=aging`` run added below, passes all 14 items with the
+same figures (drain 4,241 cycles).
 
 Protocol models
 ---------------
@@ -67,13 +69,53 @@ release was acknowledged. Each bank's write-back entries now leave in arrival
 order, and the rule is in *Partition interfaces*. What each model leaves out is
 in ``model/murphi/README.rst``.
 
-mutants-1
----------
+mutants-1 and mutants-2
+-----------------------
 
 The first mutant run caught 21 of 30 drawn mutants over all modules (bar 85%)
-and all but one of 20 in control logic. The survivors sit in the tag's bypass of
-a timestamp, the rewind of a load that finds a fill older than the last acquire,
-the victim choice among busy ways, the sweep's position in sets 64 to 127, the
-saturating error counters, one ECC syndrome bit, the bank's output queue under
-burst, S1's row register and the bank's row hold. They are listed in
-``signoff/pending`` until the bench has tests that reach them.
+and 19 of 20 in control logic. The survivors sat in the tag's bypass of a
+timestamp, the rewind of a load that finds a fill older than the last acquire,
+the victim choice, the sweep's position, the saturating error counters, one ECC
+syndrome bit, the bank's output queue under burst, S1's row register and the
+bank's row hold.
+
+The bench gained a run, ``+test=aging``: stale clean sectors loaded right behind
+a store that stamps another way of the same set, a stale fill in every
+combination of MSHR and way, and stale sectors in every set across sweeps. The
+ECC run now flips each of the 32 check bits alone and every even-weight mask in
+every word of every bank, and writes the error counters just below long
+carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - mutants-1
+     - mutants-2
+   * - All modules
+     - 26 of 30
+     - 21
+     - 26
+   * - Control logic
+     - 14 of 20
+     - 19
+     - 19
+   * - Lines covered
+     - 90%
+     - not run
+     - 99.37% (1,411 of 1,420)
+   * - Branches covered
+     - 90%
+     - not run
+     - 98.88% (616 of 623)
+
+Four survivors remain. S1's row bit 5 inverted remaps every read and write the
+same way, so no test at the pins can see it. The victim-choice survivor only
+changes which idle way is evicted, and the specification leaves the
+replacement policy open. The bank's row hold stuck on only slows a one-bank
+stream of loads and stores, which the RTL does not sustain at one a cycle in
+any case (review table, row 26). The last is an age compare two operations
+behind a tag write, a window that no run has reached yet. A withdrawn run also
+gave different cycle counts on the RTL and on the mutant netlist (row 27), which
+gate-level simulation must settle.

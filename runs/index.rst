@@ -90,4 +90,4 @@ Records:
   and the scan chain count.
 * `Placement <placement.rst>`_: place-1 to place-3.
 * `Bench and models <bench_closure.rst>`_: the bench on the assembled slice,
-  the protocol models and the first mutant run.
+  the protocol models, the mutant runs and coverage.

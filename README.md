@@ -18,11 +18,12 @@ yet, so sign-off beyond the function and early constraint checks has not run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput | 1000 requests per 1000 cycles | 1000 | bench-2, `+test=workload` |
-| Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-2, `+test=latency` |
-| Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-2, `+test=drain` |
-| Bench runs | all pass | 13 of 13 | bench-2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 70% of 30, 19 of 20 | mutants-1 (open) |
+| Hit throughput | 1000 requests per 1000 cycles | 1000 | bench-3, `+test=workload` |
+| Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-3, `+test=latency` |
+| Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-3, `+test=drain` |
+| Bench runs | all pass | 11 runs, all pass | bench-3 |
+| Coverage | 90% of lines and branches | 99.37% lines, 98.88% branches | mutants-2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | mutants-2 |
 | Placed setup slack at SS, `func` | within 47 ps (5%) at this stage | bank +8.3, tag +2.9, top -45.0 ps | place-2, place-3 |
 | Cells, bank (planned 21,000) | at most 63,000 | 19,826 synthesized, 25,294 placed | place-2 |
 | Cells, tag (planned 20,000) | at most 60,000 | 14,909 synthesized, 19,165 placed | place-2 |
