@@ -118,7 +118,7 @@ Plan review
        macros with the same bits face each other across channels of about
        9 um, word logic beside its macros, bank about 192 x 100 um.
      - Bank floorplan and global-route run (no overflow, congestion map)
-     - open: placed (place-2), not yet routed
+     - failed (grt-1): overflow 29,600 over the memory columns; floorplan rework needed
    * - 10
      - A tag column of full height routes to M6 and leaves the top no track
        from west to east, so clock, reset, scan and credit returns cannot

@@ -337,6 +337,111 @@ edge, 350 um away, and they moved to the west end for that reason.
      - -261.9
      - 0.7%
 
+Clock tree
+----------
+
+The bank's clock reaches its 8,580 scan flops through 27 clock gates, and its 12
+memories directly. ``flow/scripts/cts.tcl`` builds the tree from the ``clk``
+pin with LVT ``BUFx12`` buffers characterized at SS, and clock wires are
+estimated on M5. The tree builder balances the gated branches against the few
+ungated flops with delay buffers. Run it with
+``make -f flow/flow.mk LEVEL=l2s_bank THREADS=8 cts``.
+
+The memories are taken off the clock before the tree is built, because the tree
+builder would put them on a macro tree of their own. Each is then fed from the
+root buffer through two buffers of its own, one beside the root and one at its
+clock pin. The earliest memory sees the clock about 70 ps after the pin, well
+ahead of the flops, which eases the memories' 50 ps of hold on every input.
+Read data leaves a memory 218 ps after its clock, so the read side is not at
+risk. When the memories hung on the tree's ungated leaves instead, they were
+clocked up to 190 ps after the flops, and hold repair ran out of buffers.
+
+Once the tree is built the constraints are read again, so the port budgets
+count from the registers' mean clock arrival. Setup and then hold are repaired
+at SS and FF together, and the cells are legalized, in three rounds. Hold is
+repaired to 6 ps, since a block's hold reads 4 to 6 ps worse in flat timing of
+the slice than alone. Some 5,900 endpoints miss hold before repair, mostly scan
+inputs whose neighbours hang on another gated branch, and registered inputs. The
+buffer cap is therefore raised from 20% to 40% of the cells. ``cmd_valid`` drives
+the enable of the input clock gate straight from its pin, and the gate is
+clocked about 200 ps ahead of its flops. A ``BUFx4`` on the gate's clock pin
+delays it by about 20 ps, which closes that gating check (7 ps short without
+it).
+
+.. list-table:: Bank after the clock tree (placement wire estimates)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - insertion delay at the flops (ps)
+     - 267 to 321
+     - 152 to 189
+   * - skew at the flops (ps)
+     - 54
+     - 37
+   * - mean clock arrival (ps)
+     - 285
+     - 165
+   * - setup worst / total negative slack (ps)
+     - -2.2 / -2.2
+     - +85.8 / 0
+   * - hold worst / total negative slack (ps)
+     - +11.4 / 0
+     - -0.9 / -0.9
+
+Repair added 7,943 cells, nearly all hold buffers, which brings the bank to
+34,111 cells and 51.1% utilization, close to the 52% target. SLVT is 0.6% of
+cells. One setup path at SS (an ECC check path into the output register) and
+one scan hold path at FF still miss by less than 3 ps after the last legal
+placement.
+
+Global route
+------------
+
+``flow/scripts/global_route.tcl`` routes the bank on M2 to M5, with clock nets
+from M4, and keeps a quarter of every layer's tracks for detailed routing. It
+writes ``5_grt.odb``, the global router's congestion report and a congestion
+map (``5_grt_congestion.png``), in which each gcell shows the highest usage over
+capacity among its layers, from white through yellow to red at full use, and
+magenta where a layer overflows.
+
+The bank does not route without overflow. After the router's 50 extra passes
+(15 minutes on 8 threads) every layer still overflows:
+
+.. list-table:: Global route of the bank
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Usage
+     - Overflow
+   * - M2
+     - horizontal
+     - 65.7%
+     - 20,127
+   * - M3
+     - vertical
+     - 70.1%
+     - 5,088
+   * - M4
+     - horizontal
+     - 47.4%
+     - 3,648
+   * - M5
+     - vertical
+     - 25.5%
+     - 737
+
+The channels between the memory columns stay within capacity on the map, so
+they do carry the memories' wiring. The overflow lies over the memory columns
+and along the top of the strip below them. The memories block M1 to M4 over
+their whole outline, so only M5, which runs north to south, passes over them.
+Wiring from one channel to the next must go round through the strip, and it
+crowds into the strip's upper rows. The detours also make timing on the
+global-route estimate meaningless (setup at SS reads -782 ps), so the bank's
+floorplan or its top layer must change before routing is judged again.
+
 Power grid
 ----------
 

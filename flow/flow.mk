@@ -40,12 +40,14 @@ define openroad_stage
 	@$(OPENROAD) flow/scripts/$(1).tcl > $(B)/logs/$(1).log 2>&1 || (tail -30 $(B)/logs/$(1).log; exit 1)
 endef
 
-.PHONY: synth floorplan pdn global place image abstract ci clean FORCE
+.PHONY: synth floorplan pdn global place cts grt image abstract ci clean FORCE
 synth:     $(B)/synth.v
 floorplan: $(B)/2_floorplan.odb
 pdn:       $(B)/3_pdn.odb
 global:    $(B)/4_1_global.odb
 place:     $(B)/4_place.odb $(B)/4_place.png
+cts:       $(B)/5_cts.odb
+grt:       $(B)/5_grt.odb $(B)/5_grt_congestion.png
 image:     $(B)/$(IMAGE_STAGE).png
 abstract:  $(B)/$(LEVEL).lef
 
@@ -83,6 +85,18 @@ $(B)/4_place.inputs: $(B)/4_1_global.odb FORCE
 	@$(STAMP) $@ $(B)/4_1_global.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/place.tcl flow/scripts/cell_mix.tcl
 $(B)/4_place.odb: $(B)/4_place.inputs
 	$(call openroad_stage,place)
+
+# Clock tree, with setup and hold repair at SS and FF
+$(B)/5_cts.inputs: $(B)/4_place.odb FORCE
+	@$(STAMP) $@ $(B)/4_place.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/cts.tcl flow/scripts/cell_mix.tcl
+$(B)/5_cts.odb: $(B)/5_cts.inputs
+	$(call openroad_stage,cts)
+
+# Global route
+$(B)/5_grt.inputs: $(B)/5_cts.odb FORCE
+	@$(STAMP) $@ $(B)/5_cts.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/global_route.tcl flow/scripts/congestion.py
+$(B)/5_grt.odb $(B)/5_grt_congestion.png &: $(B)/5_grt.inputs
+	$(call openroad_stage,global_route)
 
 # Picture of any stage, e.g. make -f flow/flow.mk LEVEL=brant_l2s image IMAGE_STAGE=3_pdn
 $(B)/%.png: $(B)/%.odb flow/scripts/image.tcl flow/scripts/image.py

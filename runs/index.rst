@@ -83,11 +83,30 @@ abstract and is an estimate.
      - not run
      - not run
      - 28,660 / 42,775
+   * - cts-1
+     - ``l2s_bank``
+     - clock tree, setup and hold repair
+     - -2.2 (SS)
+     - -2.2
+     - -0.9 (FF)
+     - not run
+     - not run
+     - 19,826 / 34,111
+   * - grt-1
+     - ``l2s_bank``
+     - global route to M5
+     - -782 (SS, with detours)
+     - -106,400
+     - -390 (SS)
+     - 29,600
+     - not run
+     - 19,826 / 34,111
 
 Records:
 
 * `First synthesis <synthesis_first.rst>`_: cells per level, ``QUEUE_DEPTH``
   and the scan chain count.
 * `Placement <placement.rst>`_: place-1 to place-3.
+* `Bank clock tree and global route <bank_route.rst>`_: cts-1 and grt-1.
 * `Bench and models <bench_closure.rst>`_: the bench on the assembled slice,
   the protocol models, the mutant runs and coverage.

@@ -1,0 +1,61 @@
+source flow/scripts/common.tcl
+
+read_db $build/5_cts.odb
+read_libraries {SS FF}
+set ::clock_tree_built 1
+read_constraints func
+set_wire_parasitics
+
+# Routing layers
+# The bank uses nothing above M5, so the top can run its buses over it on M6 and M7. Every layer keeps a quarter of
+# its tracks back for detailed routing, as the kit's own flow does.
+set_routing_layers -signal M2-$settings(route_top_layer) -clock M4-$settings(route_top_layer)
+set_global_routing_layer_adjustment M2-$settings(route_top_layer) 0.25
+
+# Route
+# Overflow is allowed so that the database, the reports and the picture show where it lies.
+file mkdir $build/reports
+global_route -congestion_report_file $build/reports/5_grt_congestion.rpt -allow_congestion -verbose
+write_db $build/5_grt.odb
+
+# Congestion picture
+# Each gcell shows the highest usage over capacity among its layers.
+set block [ord::get_db_block]
+set grid [$block getGCellGrid]
+set columns [llength [$grid getGridX]]
+set rows [llength [$grid getGridY]]
+set layers {}
+foreach name {M2 M3 M4 M5} {
+    lappend layers [[ord::get_db_tech] findLayer $name]
+}
+set handle [open $build/reports/5_grt_congestion.txt w]
+puts $handle "gcells $columns $rows"
+for {set x 0} {$x < $columns} {incr x} {
+    for {set y 0} {$y < $rows} {incr y} {
+        set ratio -1
+        foreach layer $layers {
+            set capacity [$grid getCapacity $layer $x $y]
+            if {$capacity > 0} {
+                set ratio [expr {max($ratio, double([$grid getUsage $layer $x $y]) / $capacity)}]
+            }
+        }
+        puts $handle "$x $y $ratio"
+    }
+}
+close $handle
+exec python3 flow/scripts/congestion.py $build/reports/5_grt_congestion.txt $build/5_grt_congestion.png
+
+# Timing on global-route parasitics at SS and FF
+estimate_parasitics -global_routing
+set report $build/reports/5_grt.rpt
+tee -file $report { report_wire_length -summary }
+set handle [open $report a]
+foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts $handle [format "%s: setup %.1f (tns %.1f), hold %.1f (tns %.1f)" $corner \
+        [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+        [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}
+close $handle
+tee -append -file $report { report_checks -path_delay max -format full_clock_expanded -digits 1 }
+tee -append -file $report { report_checks -path_delay min -format full_clock_expanded -digits 1 }

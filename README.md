@@ -11,8 +11,8 @@ on the north edge.
 ![The slice placed on its floorplan (run place-3)](runs/brant_l2s_place.png)
 
 The design is not signed off. Every level is synthesized at full size and
-placed on its designed floorplan; no level has a clock tree, routing or GDS
-yet, so sign-off beyond the function and early constraint checks has not run.
+placed on its designed floorplan. Only the bank has a clock tree and a global
+route, which overflows; no level has detailed routing or GDS yet, so sign-off beyond the function and early constraint checks has not run.
 
 ## Targets and results
 
@@ -31,6 +31,7 @@ yet, so sign-off beyond the function and early constraint checks has not run.
 | SLVT share | at most 35% | bank 0.0%, tag 0.4%, top 0.7% | place-2, place-3 |
 | Utilization | bank 52%, tag 54% on the final layout | bank 43.8%, tag 47.6% at placement | place-2 |
 | Outline | about 2:1 | 480.7 x 255.7 um (1.88:1) | place-3 |
+| Bank global route | no overflow | 29,600 overflow on M2 to M5 (fails) | grt-1 |
 | Setup and hold with parasitics, flat timing, IR drop, DRC, LVS | per the limits | not run | |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
