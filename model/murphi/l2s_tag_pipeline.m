@@ -195,7 +195,7 @@ var
   reference: SectorData;
   finished_phase: boolean;
 
--- Helpers
+-- Functions
 
 function zero(): SectorData;
 var d: SectorData;
