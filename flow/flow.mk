@@ -9,6 +9,7 @@ BUILD_DIR      = build/$(LEVEL)
 RTL_ROOT       = .
 PARTITION_ROOT = build
 IMAGE_STAGE    = 4_place
+VIEW_STAGE     = final
 CLOCK_PERIOD  := 943
 
 export LEVEL THREADS PLATFORM_DIR BUILD_DIR PARTITION_ROOT
@@ -40,7 +41,7 @@ define openroad_stage
 	@$(OPENROAD) flow/scripts/$(1).tcl > $(B)/logs/$(1).log 2>&1 || (tail -30 $(B)/logs/$(1).log; exit 1)
 endef
 
-.PHONY: synth floorplan pdn global place cts grt image abstract ci clean FORCE
+.PHONY: synth floorplan pdn global place cts grt route eco final gds image abstract ci clean FORCE
 synth:     $(B)/synth.v
 floorplan: $(B)/2_floorplan.odb
 pdn:       $(B)/3_pdn.odb
@@ -48,6 +49,10 @@ global:    $(B)/4_1_global.odb
 place:     $(B)/4_place.odb $(B)/4_place.png
 cts:       $(B)/5_cts.odb
 grt:       $(B)/5_grt.odb $(B)/5_grt_congestion.png
+route:     $(B)/6_route.odb
+eco:       $(B)/7_eco.odb
+final:     $(B)/final.odb
+gds:       $(B)/final.gds
 image:     $(B)/$(IMAGE_STAGE).png
 abstract:  $(B)/$(LEVEL).lef
 
@@ -76,7 +81,7 @@ $(B)/3_pdn.odb: $(B)/3_pdn.inputs
 # Global placement
 $(B)/4_1_global.inputs: $(B)/3_pdn.odb FORCE
 	@$(STAMP) $@ $(B)/3_pdn.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/global_place.tcl flow/scripts/port_registers.tcl \
-		flow/scripts/scan_stitch.tcl
+		flow/scripts/channel_buffers.tcl flow/scripts/scan_stitch.tcl
 $(B)/4_1_global.odb: $(B)/4_1_global.inputs
 	$(call openroad_stage,global_place)
 
@@ -98,20 +103,61 @@ $(B)/5_grt.inputs: $(B)/5_cts.odb FORCE
 $(B)/5_grt.odb $(B)/5_grt_congestion.png &: $(B)/5_grt.inputs
 	$(call openroad_stage,global_route)
 
+# Fill and detailed route
+$(B)/6_route.inputs: $(B)/5_grt.odb FORCE
+	@$(STAMP) $@ $(B)/5_grt.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/fill.tcl flow/scripts/route.tcl
+$(B)/6_route.odb: $(B)/6_route.inputs
+	$(call openroad_stage,route)
+
+# Timing repair on the routed database with its extracted parasitics, and an incremental route
+$(B)/7_eco.inputs: $(B)/6_route.odb FORCE
+	@$(STAMP) $@ $(B)/6_route.odb $(B)/6_route.spef $(PARTITION_VIEWS) $(COMMON) flow/scripts/fill.tcl flow/scripts/eco.tcl
+$(B)/7_eco.odb: $(B)/7_eco.inputs
+	$(call openroad_stage,eco)
+
+# Final database, DEF, netlist, parasitics and timing
+$(B)/final.inputs: $(B)/7_eco.odb FORCE
+	@$(STAMP) $@ $(B)/7_eco.odb $(PARTITION_VIEWS) $(COMMON) flow/sdc/$(LEVEL).shift.sdc flow/scripts/final.tcl \
+		flow/scripts/cell_mix.tcl
+$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/final.inputs
+	$(call openroad_stage,final)
+
+# GDS, the partitions' streams included
+# The KLayout technology is made at run time from the kit's template, with the LEF paths counted from the DEF's
+# folder, and the memories have no layout.
+PARTITION_GDS := $(foreach p,$(PARTITIONS_$(LEVEL)),$(PARTITION_ROOT)/$(p)/final.gds)
+CELL_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF      = $(foreach m,$(shell sed -n 's/^set settings(memories) *{\(.*\)}/\1/p' flow/settings/$(LEVEL).tcl),$(PLATFORM_DIR)/lef/$(m).lef) \
+	$(foreach p,$(PARTITIONS_$(LEVEL)),$(PARTITION_ROOT)/$(p)/$(p).lef)
+$(B)/gds.inputs: $(B)/final.def $(PARTITION_GDS) FORCE
+	@$(STAMP) $@ $(B)/final.def $(PARTITION_GDS) $(CELL_GDS)
+$(B)/final.gds: $(B)/gds.inputs
+	@echo "$(LEVEL): gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(B)/klayout.lyt --lef-files $(abspath $(CELL_LEF) $(MACRO_LEF)) --reference-dir $(abspath $(B)) \
+		> $(B)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(B)/final.def \
+		-rd in_files="$(CELL_GDS) $(PARTITION_GDS)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(B)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(B)/logs/gds.log 2>&1 \
+		|| (tail -20 $(B)/logs/gds.log; exit 1)
+
 # Picture of any stage, e.g. make -f flow/flow.mk LEVEL=brant_l2s image IMAGE_STAGE=3_pdn
 $(B)/%.png: $(B)/%.odb flow/scripts/image.tcl flow/scripts/image.py
 	@echo "$(LEVEL): image of $*"
 	@IMAGE_STAGE=$* $(OPENROAD) flow/scripts/image.tcl > $(B)/logs/image.log 2>&1 || (tail -20 $(B)/logs/image.log; exit 1)
 	@IMAGE_BOXES=$(B)/$*.boxes IMAGE_PNG=$@ klayout -zz -r flow/scripts/image.py >> $(B)/logs/image.log 2>&1
 
-# Early views of a placed partition for the top
-$(B)/abstract.inputs: $(B)/4_place.odb FORCE
-	@$(STAMP) $@ $(B)/4_place.odb flow/scripts/common.tcl flow/scripts/abstract.tcl flow/sdc/$(LEVEL).func.sdc
+# Views of a partition for the top: from the placed database while the partition is routed (VIEW_STAGE=4_place),
+# from the final database and its parasitics after
+VIEW_SOURCE := $(if $(filter final,$(VIEW_STAGE)),$(B)/final.odb $(B)/final.spef,$(B)/4_place.odb)
+$(B)/abstract.inputs: $(VIEW_SOURCE) FORCE
+	@$(STAMP) $@ $(VIEW_SOURCE) flow/scripts/common.tcl flow/scripts/abstract.tcl flow/sdc/$(LEVEL).func.sdc
 $(B)/$(LEVEL).lef: $(B)/abstract.inputs
 	@mkdir -p $(B)/logs
-	@echo "$(LEVEL): abstract"
+	@echo "$(LEVEL): views from $(VIEW_STAGE)"
 	@for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/abstract.tcl > $(B)/logs/abstract_$$corner.log 2>&1 \
+		VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/abstract.tcl > $(B)/logs/abstract_$$corner.log 2>&1 \
 			|| { tail -20 $(B)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 

@@ -13,11 +13,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 set memory_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend memory_pins $pin
-        $pin disconnect
+    if {[[$inst getMaster] getName] in $settings(memories)} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+                lappend memory_pins $iterm
+                $iterm disconnect
+            }
+        }
     }
+}
+if {[llength $settings(memories)] && ![llength $memory_pins]} {
+    error "cts: no memory clock pin found"
 }
 
 # Clock tree
@@ -68,10 +74,12 @@ repair_clock_nets
 # and the gate is clocked some 200 ps ahead of the flops behind it. A buffer on the gate's clock pin moves it about
 # 20 ps later, which closes the gating check (7 ps short without it).
 set gate [$block findInst u_input_gate.u_icg]
-lassign [$gate getLocation] gate_x gate_y
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins u_input_gate.u_icg/CLK] \
-    -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
-    -buffer_name clkbuf_input_gate -net_name clknet_input_gate
+if {$gate ne "NULL"} {
+    lassign [$gate getLocation] gate_x gate_y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins u_input_gate.u_icg/CLK] \
+        -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+        -buffer_name clkbuf_input_gate -net_name clknet_input_gate
+}
 
 # Timing with the built tree
 # The port budgets follow the registers' mean clock arrival, so the constraints are read again once the tree exists.

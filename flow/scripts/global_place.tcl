@@ -10,6 +10,9 @@ set_routing_layers -signal M2-$settings(route_top_layer) -clock M4-$settings(rou
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 
 source flow/scripts/port_registers.tcl
+if {[info exists settings(mouth_width)]} {
+    source flow/scripts/channel_buffers.tcl
+}
 global_placement -density $settings(density) -timing_driven {*}$settings(global_place_options)
 foreach inst $held {
     $inst setPlacementStatus PLACED

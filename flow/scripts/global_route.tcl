@@ -16,6 +16,38 @@ set_global_routing_layer_adjustment M2-$settings(route_top_layer) 0.25
 # Overflow is allowed so that the database, the reports and the picture show where it lies.
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/5_grt_congestion.rpt -allow_congestion -verbose
+
+# Repair on global-route parasitics
+# Routed wires read some 50 ps slower than the placement estimate at SS, and hold at FF moves with them, so both are
+# repaired again with the routes updated incrementally. Hold keeps the same 6 ps in hand as at the tree.
+proc total_overflow {} {
+    global settings
+    set grid [[ord::get_db_block] getGCellGrid]
+    set total 0
+    set columns [llength [$grid getGridX]]
+    set rows [llength [$grid getGridY]]
+    foreach name [lrange {M1 M2 M3 M4 M5 M6 M7 M8 M9} 1 [string index $settings(route_top_layer) 1]-1] {
+        set layer [[ord::get_db_tech] findLayer $name]
+        for {set x 0} {$x < $columns} {incr x} {
+            for {set y 0} {$y < $rows} {incr y} {
+                set total [expr {$total + max(0, [$grid getUsage $layer $x $y] - [$grid getCapacity $layer $x $y])}]
+            }
+        }
+    }
+    return $total
+}
+set overflow [total_overflow]
+puts "global route: overflow $overflow"
+estimate_parasitics -global_routing
+if {$overflow == 0} {
+    global_route -start_incremental
+    repair_timing -setup -skip_buffer_removal
+    repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion.rpt
+    estimate_parasitics -global_routing
+}
 write_db $build/5_grt.odb
 
 # Congestion picture
@@ -25,7 +57,7 @@ set grid [$block getGCellGrid]
 set columns [llength [$grid getGridX]]
 set rows [llength [$grid getGridY]]
 set layers {}
-foreach name {M2 M3 M4 M5} {
+foreach name [lrange {M1 M2 M3 M4 M5 M6 M7 M8 M9} 1 [string index $settings(route_top_layer) 1]-1] {
     lappend layers [[ord::get_db_tech] findLayer $name]
 }
 set handle [open $build/reports/5_grt_congestion.txt w]
@@ -46,7 +78,6 @@ close $handle
 exec python3 flow/scripts/congestion.py $build/reports/5_grt_congestion.txt $build/5_grt_congestion.png
 
 # Timing on global-route parasitics at SS and FF
-estimate_parasitics -global_routing
 set report $build/reports/5_grt.rpt
 tee -file $report { report_wire_length -summary }
 set handle [open $report a]

@@ -28,7 +28,7 @@ foreach round {1 2} {
     estimate_parasitics -placement
     repair_design
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup
+    repair_timing -setup {*}[expr {[info exists settings(mouth_width)] ? {-skip_buffer_removal} : {}}]
     detailed_placement -max_displacement {100 60}
 }
 global_connect

@@ -19,6 +19,7 @@ set settings(supply_top_layer) M5
 
 # Placement and routing
 set settings(port_reach)      20.0
+set settings(mouth_width)     16.0
 set settings(density)         0.65
 set settings(global_place_options) {}
 set settings(route_top_layer) M5

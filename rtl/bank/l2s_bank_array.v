@@ -70,6 +70,10 @@ module l2s_bank_array (
 
     // Raw data register. The select is an AND-OR on a registered one-hot
     // quarter, so the macro outputs see only one gate before the flops.
+    // Quarters 0 and 1, and quarters 2 and 3, face each other across one
+    // channel in the floorplan, so each pair is joined first and kept as a
+    // net of its own: no gate then takes inputs from two channels, which
+    // would need a west-to-east wire across a macro column.
     wire raw_clk;
 
     clock_gate u_raw_gate (
@@ -79,13 +83,15 @@ module l2s_bank_array (
         .gated_clk (raw_clk)
     );
 
+    (* keep *) wire [287:0] pair_01 = (quarter_data[0 +: 288] & {288{read_quarter[0]}})
+                                    | (quarter_data[288 +: 288] & {288{read_quarter[1]}});
+    (* keep *) wire [287:0] pair_23 = (quarter_data[576 +: 288] & {288{read_quarter[2]}})
+                                    | (quarter_data[864 +: 288] & {288{read_quarter[3]}});
+
     reg [287:0] raw_data;
 
     always @(posedge raw_clk) begin
-        raw_data <= (quarter_data[0 +: 288] & {288{read_quarter[0]}})
-                  | (quarter_data[288 +: 288] & {288{read_quarter[1]}})
-                  | (quarter_data[576 +: 288] & {288{read_quarter[2]}})
-                  | (quarter_data[864 +: 288] & {288{read_quarter[3]}});
+        raw_data <= pair_01 | pair_23;
     end
 
     assign read_data = raw_data;

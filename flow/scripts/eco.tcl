@@ -1,0 +1,84 @@
+source flow/scripts/common.tcl
+source flow/scripts/fill.tcl
+
+read_db $build/6_route.odb
+read_libraries {SS FF}
+set ::clock_tree_built 1
+read_constraints func
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/6_route.spef
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+set block [ord::get_db_block]
+
+# Cells before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+file mkdir $build/reports
+set report $build/reports/7_eco.rpt
+proc note {line} {
+    global report
+    puts $line
+    set handle [open $report a]
+    puts $handle $line
+    close $handle
+}
+set handle [open $report w]
+close $handle
+proc slacks {label} {
+    foreach corner {SS FF} {
+        set scene [sta::find_scene $corner]
+        note [format "%s %s: setup %.1f (tns %.1f), hold %.1f (tns %.1f)" $label $corner \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+}
+slacks "before eco"
+
+# Repair on extracted parasitics
+# Only new and resized cells may move: the rest are locked around legalization.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -skip_buffer_removal -setup_margin 5
+repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose cells changed lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+note "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental
+place_fill
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build/reports/7_eco_drc.rpt -or_seed 1 -verbose 1
+write_db $build/7_eco.odb

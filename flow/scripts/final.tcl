@@ -1,0 +1,45 @@
+source flow/scripts/common.tcl
+
+read_db $build/7_eco.odb
+
+# Database, DEF and netlist
+# These are written ahead of extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+
+# Parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+
+# Timing on the extracted parasitics at every corner and mode
+# Each corner is read in a session of its own, as signoff does.
+file mkdir $build/reports
+set report $build/reports/6_final.rpt
+set handle [open $report w]
+close $handle
+read_libraries {SS TT FF}
+foreach corner {SS TT FF} {
+    read_spef -corner $corner $build/final.spef
+}
+foreach mode {func shift} {
+    set ::clock_tree_built 1
+    read_constraints $mode
+    set_propagated_clock [all_clocks]
+    foreach corner {SS TT FF} {
+        set scene [sta::find_scene $corner]
+        set handle [open $report a]
+        puts $handle [format "%s %s: setup %.1f (tns %.1f), hold %.1f (tns %.1f)" $mode $corner \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+        close $handle
+    }
+}
+read_constraints func
+set_propagated_clock [all_clocks]
+tee -append -file $report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+tee -append -file $report { report_checks -path_delay max -format full_clock_expanded -digits 1 }
+tee -append -file $report { report_checks -path_delay min -format full_clock_expanded -digits 1 }
+tee -append -file $report { report_design_area }
+source flow/scripts/cell_mix.tcl
