@@ -6,14 +6,14 @@ FLOW     := $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS)
 SIGNOFF  := signoff run
 CI_OUT   := build/signoff-ci
 
-.PHONY: ci function early flow-ci floorplan-check reset-xcheck model synth place signoff clean
+.PHONY: ci function early flow-ci floorplan-check scan-shift reset-xcheck model synth place layout signoff clean
 
 # Continuous integration
-ci: function flow-ci early floorplan-check reset-xcheck
+ci: function flow-ci early floorplan-check scan-shift reset-xcheck
 
-# RTL, bench and mutants on the assembled slice
+# RTL, bench, coverage and mutants on the assembled slice
 function:
-	$(SIGNOFF) signoff/brant_l2s.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/function
+	$(SIGNOFF) signoff/brant_l2s.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function
 
 # The bank through global placement, with the flow's own constraint and supply checks
 flow-ci:
@@ -31,6 +31,13 @@ early: flow-ci
 floorplan-check: flow-ci
 	tests/floorplan_check/run.sh l2s_bank build/l2s_bank/4_1_global.odb
 
+# Scan shift through every chain of the bank as stitched at global placement
+scan-shift: flow-ci
+	mkdir -p build/scan-shift
+	ODB=build/l2s_bank/4_1_global.odb NETLIST=build/scan-shift/l2s_bank_global.v \
+		openroad -no_init -no_splash -exit flow/scripts/netlist.tcl > build/scan-shift/netlist.log 2>&1
+	tests/scan_shift/run.sh l2s_bank build/scan-shift/l2s_bank_global.v
+
 # Four-state reset simulation
 reset-xcheck:
 	tests/reset_xcheck/run.sh
@@ -46,9 +53,30 @@ synth:
 place:
 	$(FLOW) LEVEL=l2s_bank place
 	$(FLOW) LEVEL=l2s_tag place
-	$(FLOW) LEVEL=l2s_bank abstract
-	$(FLOW) LEVEL=l2s_tag abstract
+	$(FLOW) LEVEL=l2s_bank abstract VIEW_STAGE=4_place
+	$(FLOW) LEVEL=l2s_tag abstract VIEW_STAGE=4_place
 	$(FLOW) LEVEL=brant_l2s place
+
+# Every level to GDS, the partitions first, with their views from the final layout
+layout:
+	$(FLOW) LEVEL=l2s_bank gds abstract
+	$(FLOW) LEVEL=l2s_tag gds abstract
+	$(FLOW) LEVEL=brant_l2s gds
+
+# Sign-off of every level, the partitions first, then our own checks of the slice. Every step runs, and the target
+# fails at the end if any did.
+signoff: layout
+	@status=0; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+		tests/scan_shift/run.sh $$level || status=1; \
+	done; \
+	tests/flat_timing/run.sh || status=1; \
+	tests/layout_targets/run.sh build/l2s_bank/final.odb build/l2s_tag/final.odb build/brant_l2s/final.odb || status=1; \
+	tests/reset_xcheck/run.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

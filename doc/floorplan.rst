@@ -147,7 +147,24 @@ Macros that stand back to back abut, since neither edge has pins. The macros
 sit against the north edge, and the strip below them holds the bank queue, the
 output register and the correction logic of each word, under the macros of its
 bits. Each 64-bit word's SEC-DED and merge logic is placed by the placer in the
-channels and the strip beside its macros.
+strip beside its macros.
+
+The memories block M1 to M4, and the bank keeps only M5 above them, which runs
+north to south. No wire can therefore cross a macro column from west to east,
+and the flow (``flow/scripts/channel_buffers.tcl``) arranges the netlist so that
+no net needs to:
+
+- The AND-OR gate that joins two facing quarters (the kept nets ``pair_01`` and
+  ``pair_23`` in the RTL) is set in its channel at the height of the macro
+  outputs it reads, so only its output runs down the channel.
+- The OR gate that joins the two channels of the same bits stands in the strip
+  midway between them.
+- A net that reaches macro inputs or read gates in more than one channel (write
+  data, row address, enables, read selects) gets one buffer for each channel,
+  set at the channel's mouth on the strip.
+
+Without these, the first global route of the bank overflowed by 29,600 over the
+memory columns. The records are in the runs (bank routing).
 
 The channel width comes from the wires that leave it southwards: 128 write-data
 bits, 128 read-data bits after the mux, and about 12 address and control nets,

@@ -5,6 +5,7 @@ read_db $build/6_route.odb
 read_libraries {SS FF}
 set ::clock_tree_built 1
 read_constraints func
+set_wire_parasitics
 foreach corner {SS FF} {
     read_spef -corner $corner $build/6_route.spef
 }
@@ -38,10 +39,12 @@ proc slacks {label} {
 slacks "before eco"
 
 # Repair on extracted parasitics
-# Only new and resized cells may move: the rest are locked around legalization.
+# Setup is mended by sizing and threshold swaps only: rebuffering here builds its trees from the global routes and
+# stopped on them (RSZ-0074). Only new and resized cells may move, the rest are locked around legalization, and a new cell
+# that lands on a partition at the top may have to move off it.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_buffer_removal -setup_margin 5
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin 5
 repair_timing -hold -hold_margin 4 -max_buffer_percent 5
 set locked {}
 foreach inst [$block getInsts] {
@@ -52,7 +55,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+detailed_placement -max_displacement {100 60}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

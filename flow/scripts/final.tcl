@@ -2,6 +2,17 @@ source flow/scripts/common.tcl
 
 read_db $build/7_eco.odb
 
+# Nets named like a port they don't carry
+# Output buffering leaves the old net with the port's bit name (dec_wb_entry[9] in the tag), and the Verilog writer
+# then ties it to the port through an assign, which shorts the buffer's input to its output. Such nets are renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename [$bterm getName]_inner
+    }
+}
+
 # Database, DEF and netlist
 # These are written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb

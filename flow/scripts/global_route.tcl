@@ -17,9 +17,10 @@ set_global_routing_layer_adjustment M2-$settings(route_top_layer) 0.25
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/5_grt_congestion.rpt -allow_congestion -verbose
 
-# Repair on global-route parasitics
-# Routed wires read some 50 ps slower than the placement estimate at SS, and hold at FF moves with them, so both are
-# repaired again with the routes updated incrementally. Hold keeps the same 6 ps in hand as at the tree.
+# Overflow, for the log
+# Timing is not repaired here. Hold repair on global-route parasitics put some 2,000 buffers into the bank's
+# strip, and after legal placement the route overflowed again (1,515). Setup and hold are repaired once, on the
+# routed database with extracted parasitics (eco.tcl).
 proc total_overflow {} {
     global settings
     set grid [[ord::get_db_block] getGCellGrid]
@@ -36,18 +37,8 @@ proc total_overflow {} {
     }
     return $total
 }
-set overflow [total_overflow]
-puts "global route: overflow $overflow"
+puts "global route: overflow [total_overflow]"
 estimate_parasitics -global_routing
-if {$overflow == 0} {
-    global_route -start_incremental
-    repair_timing -setup -skip_buffer_removal
-    repair_timing -hold -hold_margin 6 -max_buffer_percent 40
-    detailed_placement
-    global_connect
-    global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion.rpt
-    estimate_parasitics -global_routing
-}
 write_db $build/5_grt.odb
 
 # Congestion picture

@@ -109,22 +109,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$tied eq "NULL"} {
         continue
     }
+    # The tie cell and its net go only when the port was their last load. Synthesis gives every constant of a
+    # level one tie cell, so the same net can also hold constant outputs and memory inputs.
+    set loads [llength [$tied getBTerms]]
     foreach iterm [$tied getITerms] {
-        set inst [$iterm getInst]
-        $iterm disconnect
-        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$inst getITerms]] > 0} {
-            set used 0
-            foreach other [$inst getITerms] {
-                if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
-                    set used 1
-                }
-            }
-            if {!$used} {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach iterm [$tied getITerms] {
+            set inst [$iterm getInst]
+            $iterm disconnect
+            if {[string match TIE* [[$inst getMaster] getName]]} {
                 odb::dbInst_destroy $inst
             }
         }
-    }
-    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
         odb::dbNet_destroy $tied
     }
 }
