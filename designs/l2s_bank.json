@@ -57,14 +57,25 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=drain",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=reset",
+      "+test=ecc",
+      "+test=review",
+      "+test=epoch",
+      "+test=aging"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/l2s_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

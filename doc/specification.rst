@@ -644,7 +644,17 @@ checks:
 * a short four-state simulation in Icarus, from unknown memories and flops, in
   which no control output is unknown once reset has acted;
 * a scan shift simulation through all chains of each level's final netlist;
-* flat timing of the whole slice in both modes at SS and FF, with each level's
+* flat timing of the whole slice in both modes at SS, TT and FF, with each level's
   final netlist and extracted parasitics;
 * the SLVT share of each level and the floorplan and scan targets of the
   placed design.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``66beccb``, whose only RTL change joins the two
+quarters that face each other across a bank channel as a net of their own, so
+that the read path can be placed without crossing a memory column (the runs'
+bank routing record). From here an RTL change needs a reason from a report, a
+review finding or a failing test, and the change and its reason are recorded
+in the runs.

@@ -12,7 +12,14 @@ IMAGE_STAGE    = 4_place
 VIEW_STAGE     = final
 CLOCK_PERIOD  := 943
 
-export LEVEL THREADS PLATFORM_DIR BUILD_DIR PARTITION_ROOT
+# Router iterations: the kit's defaults, and caps for the top's first pass, which end a congested route with its
+# overflow and violations counted
+GRT_ITERATIONS_brant_l2s   := 10
+ROUTE_ITERATIONS_brant_l2s := 20
+GRT_ITERATIONS   := $(or $(GRT_ITERATIONS_$(LEVEL)),50)
+ROUTE_ITERATIONS := $(or $(ROUTE_ITERATIONS_$(LEVEL)),64)
+
+export LEVEL THREADS PLATFORM_DIR BUILD_DIR PARTITION_ROOT GRT_ITERATIONS ROUTE_ITERATIONS
 
 B        := $(BUILD_DIR)
 STAMP    := flow/scripts/stamp.sh
@@ -102,21 +109,25 @@ $(B)/5_cts.odb: $(B)/5_cts.inputs
 
 # Global route
 $(B)/5_grt.inputs: $(B)/5_cts.odb FORCE
-	@$(STAMP) $@ $(B)/5_cts.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/global_route.tcl flow/scripts/congestion.py
+	@$(STAMP) $@ $(B)/5_cts.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/global_route.tcl flow/scripts/congestion.py \
+		GRT_ITERATIONS=$(GRT_ITERATIONS)
 $(B)/5_grt.odb $(B)/5_grt_congestion.png &: $(B)/5_grt.inputs
 	$(call openroad_stage,global_route)
 
 # Fill and detailed route
 $(B)/6_route.inputs: $(B)/5_grt.odb FORCE
-	@$(STAMP) $@ $(B)/5_grt.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/fill.tcl flow/scripts/route.tcl
+	@$(STAMP) $@ $(B)/5_grt.odb $(PARTITION_VIEWS) $(COMMON) flow/scripts/fill.tcl flow/scripts/route.tcl \
+		ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 $(B)/6_route.odb: $(B)/6_route.inputs
 	$(call openroad_stage,route)
 
 # Timing repair on the routed database with its extracted parasitics, and an incremental route
+ECO_SCRIPT := $(if $(PARTITIONS_$(LEVEL)),eco_top,eco)
 $(B)/7_eco.inputs: $(B)/6_route.odb FORCE
-	@$(STAMP) $@ $(B)/6_route.odb $(B)/6_route.spef $(PARTITION_VIEWS) $(COMMON) flow/scripts/fill.tcl flow/scripts/eco.tcl
+	@$(STAMP) $@ $(B)/6_route.odb $(B)/6_route.spef $(PARTITION_VIEWS) $(COMMON) flow/scripts/fill.tcl flow/scripts/eco.tcl \
+		$(if $(PARTITIONS_$(LEVEL)),flow/scripts/eco_top.tcl ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 $(B)/7_eco.odb: $(B)/7_eco.inputs
-	$(call openroad_stage,eco)
+	$(call openroad_stage,$(ECO_SCRIPT))
 
 # Final database, DEF, netlist, parasitics and timing
 $(B)/final.inputs: $(B)/7_eco.odb FORCE

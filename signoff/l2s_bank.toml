@@ -22,6 +22,11 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
+# The tag's memory, for the slice's bench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

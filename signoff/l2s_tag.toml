@@ -18,6 +18,15 @@ sdc = ["flow/sdc/l2s_tag.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The banks' memories, for the slice's bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -126,3 +135,9 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "constant_output"
+names = ["dec_wb_entry[2]", "dec_wb_entry[3]", "dec_wb_entry[7]", "dec_wb_entry[14]", "dec_wb_entry[15]",
+    "epoch_floor[0]", "epoch_floor[1]", "epoch_floor[2]", "epoch_floor[3]", "epoch_floor[4]", "epoch_floor[5]"]
+reason = "bank b's write-back entries are 3b to 3b+2, so some bits of each 4-bit entry number never change, and the epoch floor moves in quarters of the range, so its low six bits are always zero"

@@ -6,11 +6,12 @@
 # delay buffers in front of the other. The rest of the stage is the partitions' own (cts.tcl).
 rename clock_tree_synthesis build_clock_tree
 
-# Buffers that the tree and repair put over a partition must move off it, up to half a bank's height or width, as
-# in the place stage, where the default reach of legal placement is too short
+# Buffers that the tree and repair put over a partition must move off it, as
+# in the place stage, where the default reach of legal placement is too short. Any cell may have to cross a
+# whole bank, so the reach is not limited in practice.
 rename detailed_placement legalize_placement
 proc detailed_placement {args} {
-    legalize_placement -max_displacement {100 60} {*}$args
+    legalize_placement -max_displacement {500 300} {*}$args
 }
 
 proc view_insertion {partition} {
@@ -24,6 +25,7 @@ proc view_insertion {partition} {
 }
 
 proc pin_arrival {pin} {
+    sta::worst_slack_cmd max
     set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
     return [sta::time_sta_ui [dict get [dict get $arrivals clk] SS]]
 }
@@ -31,7 +33,8 @@ proc pin_arrival {pin} {
 # A chain of delay buffers in front of the given load pins
 proc pad_clock {pins count} {
     for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] -buffer_name clkbuf_pad \
+            -net_name clknet_pad
     }
 }
 

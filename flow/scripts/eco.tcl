@@ -45,7 +45,7 @@ slacks "before eco"
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin 5
-repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+repair_timing -hold -hold_margin 4 -max_buffer_percent 20
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -60,15 +60,31 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets whose cells changed lose their wires and are routed again
-set touched {}
+# Nets of changed cells, and of the cells beside them in their row, which can lose their pin access, lose their
+# wires and are routed again
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
+        lappend changed $inst
+    }
+}
+set touched {}
+set rows [dict create]
+foreach inst [$block getInsts] {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach 1000
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach other [dict get $rows [$box yMin]] {
+        set near [$other getBBox]
+        if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach} {
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] $net
+                }
             }
         }
     }
@@ -83,5 +99,24 @@ global_route -end_incremental
 place_fill
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build/reports/7_eco_drc.rpt -or_seed 1 -verbose 1
+# The router can stop on a pin that has lost its access points (DRT-1231), here on untouched nets beside new
+# buffers. That net loses its wires too and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/reports/7_eco_drc.rpt -or_seed 1 -verbose 1} message]} {
+        break
+    }
+    set handle [open $build/logs/eco.log]
+    set log [read $handle]
+    close $handle
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt > 5 || ![llength $pins]} {
+        error $message
+    }
+    set pin [lindex $pins end]
+    set net [[$block findITerm $pin] getNet]
+    note "eco: $pin has no access point, [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 write_db $build/7_eco.odb

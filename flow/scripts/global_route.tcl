@@ -15,7 +15,10 @@ set_global_routing_layer_adjustment M2-$settings(route_top_layer) 0.25
 # Route
 # Overflow is allowed so that the database, the reports and the picture show where it lies.
 file mkdir $build/reports
-global_route -congestion_report_file $build/reports/5_grt_congestion.rpt -allow_congestion -verbose
+# A level may cap the router's congestion iterations, so that a congested first pass ends with its overflow shown.
+set iterations $::env(GRT_ITERATIONS)
+global_route -congestion_report_file $build/reports/5_grt_congestion.rpt -allow_congestion -verbose \
+    -congestion_iterations $iterations
 
 # Overflow, for the log
 # Timing is not repaired here. Hold repair on global-route parasitics put some 2,000 buffers into the bank's

@@ -13,7 +13,10 @@ check_placement -verbose
 # Detailed route
 # The kit has no antenna rules, so there is no antenna repair. The seed is fixed, so runs repeat.
 file mkdir $build/reports
-detailed_route -output_drc $build/reports/6_route_drc.rpt -or_seed 1 -verbose 1 -drc_report_iter_step 10
+# A level may cap the router's iterations, so that a congested first pass ends with its violations counted.
+set iterations $::env(ROUTE_ITERATIONS)
+detailed_route -output_drc $build/reports/6_route_drc.rpt -or_seed 1 -verbose 1 -drc_report_iter_step 10 \
+    -droute_end_iter $iterations
 write_db $build/6_route.odb
 
 # Parasitics for the ECO
