@@ -118,7 +118,10 @@ Plan review
        macros with the same bits face each other across channels of about
        9 um, word logic beside its macros, bank about 192 x 100 um.
      - Bank floorplan and global-route run (no overflow, congestion map)
-     - failed (grt-1): overflow 29,600 over the memory columns; floorplan rework needed
+     - passed (grt-4): no overflow once each read gate stands in its channel,
+       each joining gate in the strip and each multi-channel net has one
+       buffer a channel (grt-1 overflowed by 29,600); the bank is 194.8 x
+       121.5 um
    * - 10
      - A tag column of full height routes to M6 and leaves the top no track
        from west to east, so clock, reset, scan and credit returns cannot
@@ -128,7 +131,9 @@ Plan review
        the south half, with the spine between them. Store data goes from the
        ingress to S1 directly.
      - Top floorplan and global-route run, clock tree built to the ingress
-     - open: placed (place-3), not yet routed
+     - open: clock tree built to the ingress and every partition
+       (top-grt-1), but the global route overflows by 162,650 after 26,616
+       hold buffers
    * - 11
      - A response slot is held 11 cycles against 8 skid entries, which caps
        throughput at 0.73 a cycle. A bank-queue slot is held about 7 cycles,

@@ -15,7 +15,7 @@ CLOCK_PERIOD  := 943
 # Router iterations: the kit's defaults, and caps for the top's first pass, which end a congested route with its
 # overflow and violations counted
 GRT_ITERATIONS_brant_l2s   := 10
-ROUTE_ITERATIONS_brant_l2s := 20
+ROUTE_ITERATIONS_brant_l2s := 3
 GRT_ITERATIONS   := $(or $(GRT_ITERATIONS_$(LEVEL)),50)
 ROUTE_ITERATIONS := $(or $(ROUTE_ITERATIONS_$(LEVEL)),64)
 
@@ -122,12 +122,22 @@ $(B)/6_route.odb: $(B)/6_route.inputs
 	$(call openroad_stage,route)
 
 # Timing repair on the routed database with its extracted parasitics, and an incremental route
+# The bank's first pass takes its routed database as it is: with its 1,705 and more hold buffers the ECO's route
+# had 9,414 violations left after ten iterations, where the bank's first route had taken 25 minutes in all. The
+# top's first pass has no ECO either, since its route is left unfinished.
 ECO_SCRIPT := $(if $(PARTITIONS_$(LEVEL)),eco_top,eco)
+ECO_SKIP_l2s_bank := 1
+ECO_SKIP_brant_l2s := 1
 $(B)/7_eco.inputs: $(B)/6_route.odb FORCE
 	@$(STAMP) $@ $(B)/6_route.odb $(B)/6_route.spef $(PARTITION_VIEWS) $(COMMON) flow/scripts/fill.tcl flow/scripts/eco.tcl \
-		$(if $(PARTITIONS_$(LEVEL)),flow/scripts/eco_top.tcl ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+		$(if $(PARTITIONS_$(LEVEL)),flow/scripts/eco_top.tcl ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)) ECO_SKIP=$(ECO_SKIP_$(LEVEL))
 $(B)/7_eco.odb: $(B)/7_eco.inputs
+ifeq ($(ECO_SKIP_$(LEVEL)),1)
+	@echo "$(LEVEL): no eco in this pass"
+	@cp $(B)/6_route.odb $@
+else
 	$(call openroad_stage,$(ECO_SCRIPT))
+endif
 
 # Final database, DEF, netlist, parasitics and timing
 $(B)/final.inputs: $(B)/7_eco.odb FORCE

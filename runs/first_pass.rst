@@ -54,3 +54,89 @@ and all eleven bench runs named (tag-function-2), bench (14 of 14), coverage
 and mutants pass; gatesim and power passed in tag-function-1. The constant
 outputs (write-back entry bits that never change, the low six bits of the
 epoch floor) are listed with their reason.
+
+Bank
+----
+
+The bank routed from its grt-4 global route (no overflow) to 3 violations
+left after the router's 64 iterations. On the routed database it missed setup
+at SS by 127.9 ps (TNS 1,613 ps) and hold at FF by 64.1 ps on 2,192 endpoints,
+nearly all of them scan inputs whose neighbour in the chain hangs on another
+branch of the gated clock tree. The ECO sized cells back to -26.4 ps and
+inserted 1,705 hold buffers before it reached its buffer cap. With the cap
+raised, and the nets of every changed cell and its row neighbours routed again
+(16,849 nets), the ECO's route still had 9,414 violations after ten
+iterations, and was stopped. This pass therefore takes the bank's routed
+database without an ECO (``ECO_SKIP_l2s_bank`` in ``flow/flow.mk``).
+
+.. image:: l2s_bank_grt4_congestion.png
+   :width: 600
+
+Sign-off of that layout (bank-signoff-1, ``signoff run
+signoff/l2s_bank.toml``, 23 checks passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - drc, lvs, equiv, rtl, gatesim (22 of 22), bench, coverage, mutants,
+       power, ir, macros, grid, placement, structure, crossings, sdc,
+       constrained, exceptions, parasitics, corners
+     - pass
+   * - slack
+     - setup -127.9 ps at SS (44 of 18,459 endpoints, into a check memory's
+       write data); hold -64.1 ps at FF (1,521 endpoints), -47.9 ps at SS,
+       the same in ``shift``; scan output setup -54.6 ps
+   * - clocks
+     - clock slew 311 ps at TT on 98 register pins (limit 60); port register
+       skew 55 ps against 47 ps at SS
+   * - electrical
+     - 168 pins over the slew limit at SS, worst 0.96 ns; one pin 48.5 fF
+       against 46.1 fF
+   * - routing
+     - 3 M4 spacing markers at memory read-data pins
+   * - record
+     - no row in ``runs/signoff.csv`` yet
+
+The bank has 34,080 cells at 51.2% utilization and 0.1% SLVT. Scan shift
+through all eight chains of the final netlist passes (the Makefile's
+``signoff`` target runs it).
+
+Top
+---
+
+The top was placed and its clock tree built against the partitions' views
+from their routed databases. ``flow/scripts/cts_top.tcl`` takes the five
+partition clock pins off the tree builder, feeds each from the clock port
+through repeaters every 60 um, and pads the earlier side. Before padding the
+banks' registers saw the clock at 597 to 603 ps at SS (pin 209 to 216 ps plus
+the view's 387 ps), the tag's at 566 ps and the top's own at 538 ps. After
+it, all six groups lay between 590 and 599 ps.
+
+The top's own registers, however, spread from 490 to 763 ps (skew 273 ps), and
+hold repair after the tree added 26,616 buffers, so the top went from 42,558
+placed cells to 70,879. Setup at SS was -33.8 ps and hold at FF -11.3 ps after
+the tree. The global route then overflowed by 162,650 (M6 92,174, M2 19,659,
+M4 19,349, M3 13,696, M7 11,233, M5 6,539) after ten congestion iterations:
+
+.. image:: brant_l2s_grt_congestion.png
+   :width: 600
+
+The detailed route was capped at three iterations so that the first pass ends
+with its violations counted. Its first iteration left 341,138 violations, and
+it had not finished when this record was written, so the top has no GDS, no sign-off run and no flat timing yet. The hold
+buffers are the first thing to remove: the scan chains are stitched by
+location before the tree exists, and a chain that crosses gated branches needs
+a buffer at nearly every link. Stitching again after the tree, along its
+leaves, should remove most of them at every level.
+
+Not run in this pass
+--------------------
+
+- The top's GDS and its sign-off, and therefore flat timing across the levels
+  (``tests/flat_timing``) and the slice's layout targets
+  (``tests/layout_targets``), which need the top's final database.
+- A whole sign-off run of the tag after its configuration was completed: the
+  figures above come from tag-signoff-1 and tag-function-1 and -2.
+- ``runs/signoff.csv`` for the record check.

@@ -1,12 +1,13 @@
 Runs
 ====
 
-Every run that decided something is listed here, with its record. Timing is
-placed timing at SS in the ``func`` mode with ideal clocks, placement wire
-estimates, 5% derates (10% on the memories) and 28 ps of uncertainty. No run
-has yet reached the clock tree, so hold, routing overflow and DRC have not been
-measured. Every figure through a memory rests on the kit's typical-only
-abstract and is an estimate.
+Every run that decided something is listed here, with its record. Timing up
+to place-3 is placed timing at SS in the ``func`` mode with ideal clocks,
+placement wire estimates, 5% derates (10% on the memories) and 28 ps of
+uncertainty. Later rows give the stage's own figures (propagated clocks,
+global-route or extracted parasitics) and, where named, the sign-off run's.
+Every figure through a memory rests on the kit's typical-only abstract and is
+an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +102,69 @@ abstract and is an estimate.
      - 29,600
      - not run
      - 19,826 / 34,111
+   * - grt-2
+     - ``l2s_bank``
+     - global route, one buffer a channel
+     - not used
+     -
+     -
+     - 4,682
+     - not run
+     -
+   * - grt-3
+     - ``l2s_bank``
+     - global route, read gates in the channels
+     - not used
+     -
+     -
+     - 5,363
+     - not run
+     -
+   * - grt-4 (pass-1)
+     - ``l2s_bank``
+     - global route, joining gates in the strip
+     - -5.5 (SS, after the tree)
+     - -8.0
+     - +3.3 (FF)
+     - 0
+     - not run
+     - 20,077 / 34,080
+   * - bank-signoff-1 (pass-1)
+     - ``l2s_bank``
+     - routed, no ECO, GDS, sign-off
+     - -127.9 (SS)
+     - -1,613
+     - -64.1 (FF, 1,521 endpoints)
+     - 0
+     - 3 (M4 spacing); deck DRC clean
+     - 20,077 / 34,080
+   * - tag-signoff-1 (pass-1)
+     - ``l2s_tag``
+     - routed, ECO, GDS, sign-off
+     - -31.9 (SS)
+     - -360
+     - passes
+     - 0
+     - 0; deck DRC clean
+     - 14,909 / 21,738
+   * - top-grt-1 (pass-1)
+     - ``brant_l2s``
+     - clock tree, global route
+     - -33.8 (SS, after the tree)
+     - -188.6
+     - -11.3 (FF)
+     - 162,650
+     - not run
+     - 28,660 / 70,879
 
 Records:
 
 * `First synthesis <synthesis_first.rst>`_: cells per level, ``QUEUE_DEPTH``
   and the scan chain count.
 * `Placement <placement.rst>`_: place-1 to place-3.
-* `Bank clock tree and global route <bank_route.rst>`_: cts-1 and grt-1.
+* `Bank clock tree and global route <bank_route.rst>`_: cts-1 and grt-1 to
+  grt-4.
+* `First full pass <first_pass.rst>`_: pass-1 of every level, the partitions'
+  sign-off runs and the top's global route.
 * `Bench and models <bench_closure.rst>`_: the bench on the assembled slice,
   the protocol models, the mutant runs and coverage.

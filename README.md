@@ -8,11 +8,15 @@ placements of one bank partition `l2s_bank`, and 57 memory macros. Requests
 enter on the west edge, responses leave on the east edge and the memory link is
 on the north edge.
 
-![The slice placed on its floorplan (run place-3)](runs/brant_l2s_place.png)
+![The bank's global route with one net per memory channel (run grt-4)](runs/l2s_bank_grt4_congestion.png)
 
-The design is not signed off. Every level is synthesized at full size and
-placed on its designed floorplan. Only the bank has a clock tree and a global
-route, which overflows; no level has detailed routing or GDS yet, so sign-off beyond the function and early constraint checks has not run.
+The design is not signed off. The RTL is frozen (see the specification's *RTL
+freeze*). In the first full pass (pass-1) the tag and the bank were taken to
+GDS and through the whole sign-off command: DRC, LVS, equivalence, gate-level
+simulation, mutants, coverage and IR drop pass on the bank, and DRC, LVS and
+equivalence on the tag, but both miss timing. The top's clock tree was built
+and balanced against the partitions' views, and its global route overflows
+heavily, so the top has no GDS yet and flat timing has not run.
 
 ## Targets and results
 
@@ -21,24 +25,31 @@ route, which overflows; no level has detailed routing or GDS yet, so sign-off be
 | Hit throughput | 1000 requests per 1000 cycles | 1000 | bench-3, `+test=workload` |
 | Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-3, `+test=latency` |
 | Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-3, `+test=drain` |
-| Bench runs | all pass | 11 runs, all pass | bench-3 |
-| Coverage | 90% of lines and branches | 99.37% lines, 98.88% branches | mutants-2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | mutants-2 |
-| Placed setup slack at SS, `func` | within 47 ps (5%) at this stage | bank +8.3, tag +2.9, top -45.0 ps | place-2, place-3 |
-| Cells, bank (planned 21,000) | at most 63,000 | 19,826 synthesized, 25,294 placed | place-2 |
-| Cells, tag (planned 20,000) | at most 60,000 | 14,909 synthesized, 19,165 placed | place-2 |
-| Cells, top (planned 13,000, locked 26,000) | at most 39,000 | 28,660 synthesized, 42,775 placed | place-3 |
-| SLVT share | at most 35% | bank 0.0%, tag 0.4%, top 0.7% | place-2, place-3 |
-| Utilization | bank 52%, tag 54% on the final layout | bank 43.8%, tag 47.6% at placement | place-2 |
+| Bench runs | all pass | 11 runs, all pass | bench-3; bank-signoff-1 (14 of 14) |
+| Coverage | 90% of lines and branches | 99.37% lines, 98.88% branches on the slice; passes on the bank and the tag | mutants-2; bank-signoff-1, tag-function-2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 on the slice; passes on the bank and the tag | mutants-2; bank-signoff-1, tag-function-2 |
+| Gate-level simulation | passes | bank 22 of 22; tag 2 of 2 | bank-signoff-1, tag-function-1 |
+| Setup at every corner and mode | no negative slack | bank -127.9 ps, tag -31.9 ps at SS `func` | bank-signoff-1, tag-signoff-1 |
+| Hold at every corner and mode | no negative slack | bank -64.1 ps at FF (1,521 endpoints); tag passes | bank-signoff-1, tag-signoff-1 |
+| Clock slew | at most 60 ps (sign-off) | bank 311 ps on 98 pins at TT | bank-signoff-1 |
+| DRC, LVS | clean | bank and tag clean; bank router check 3 M4 spacing markers | bank-signoff-1, tag-signoff-1 |
+| Static drop | 1% in each partition | bank passes; tag 1.18% (VDD) | bank-signoff-1, tag-function-1 |
+| Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,077 synthesized, 34,080 final | pass-1 |
+| Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,909 synthesized, 21,738 final | pass-1 |
+| Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 28,660 synthesized, 70,879 after the clock tree (26,616 hold buffers) | top-grt-1 |
+| Utilization | bank 52%, tag 54% on the final layout | bank 51.2%, tag 52.5% | pass-1 |
+| SLVT share | at most 35% | bank 0.1%, tag 1.1%, top 1.4% | pass-1 |
 | Outline | about 2:1 | 480.7 x 255.7 um (1.88:1) | place-3 |
-| Bank global route | no overflow | 29,600 overflow on M2 to M5 (fails) | grt-1 |
-| Setup and hold with parasitics, flat timing, IR drop, DRC, LVS | per the limits | not run | |
+| Bank global route | no overflow | 0 | grt-4 |
+| Top global route | no overflow | 162,650 (fails) | top-grt-1 |
+| Flat timing of the slice | no negative slack | not run (no top GDS) | |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
-project's synthesis script; the placed counts include repair buffers, taps and
-tie cells. Every figure that passes through a memory rests on the kit's
-typical-only abstract and is an estimate. The runs are recorded in
-[runs/index.rst](runs/index.rst), the open items in `signoff/pending`.
+project's synthesis script; the final counts include repair and hold buffers,
+taps and tie cells but no fill. Every figure that passes through a memory rests
+on the kit's typical-only abstract and is an estimate. The runs are recorded in
+[runs/index.rst](runs/index.rst), the first full pass in
+[runs/first_pass.rst](runs/first_pass.rst).
 
 ## Tests
 
@@ -47,13 +58,22 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what it needs. It runs the sign-off
-command's `lock`, `design`, `bench` and `mutants` checks on the slice, the bank
-through global placement with the flow's own checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supplies),
-`signoff run --early` on every level, the floorplan and scan target check
-(`tests/floorplan_check`) and the four-state reset simulation
-(`tests/reset_xcheck`). `make model` runs the two Murphi protocol models outside
-CI; `make place` places every level.
+command's `lock`, `design`, `bench`, `coverage` and `mutants` checks on the
+slice, the bank through global placement with the flow's own checks
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), `signoff run --early` on every level, the floorplan and
+scan target check (`tests/floorplan_check`), a scan shift through every chain
+of the bank's netlist (`tests/scan_shift`) and the four-state reset simulation
+(`tests/reset_xcheck`).
+
+`make layout` takes every level to GDS, the partitions first with their views
+for the top, and `make signoff` then runs `signoff run` on each level and our
+own checks: scan shift through every chain of each level's final netlist,
+flat timing of the slice at SS, TT and FF in both modes (`tests/flat_timing`),
+the final-layout targets (`tests/layout_targets`: utilization, SLVT share,
+channels, outline) and the reset simulation. Each of our own checks has a bad
+input under `tests/cases/` that it is seen to reject. `make model` runs the
+two Murphi protocol models.
 
 ## Tools
 
@@ -74,5 +94,5 @@ package) for the protocol models.
 | `flow/` | constraints by level and mode, and the Yosys and OpenROAD scripts, one a stage |
 | `signoff/`, `designs/` | the sign-off configurations, locked limits and design descriptions |
 | `doc/` | the specification, interface, partition notes, floorplan, budgets, review table and integration notes |
-| `tests/` | the floorplan check, the reset simulation and their test inputs |
+| `tests/` | our own checks (floorplan, layout targets, scan shift, flat timing, reset simulation) and their test inputs |
 | `runs/` | the run table, run records and layout pictures |
