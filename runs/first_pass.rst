@@ -53,7 +53,8 @@ memory and the slice's bench also holds the banks'. With the banks' memories
 and all eleven bench runs named (tag-function-2), bench (14 of 14), coverage
 and mutants pass; gatesim and power passed in tag-function-1. The constant
 outputs (write-back entry bits that never change, the low six bits of the
-epoch floor) are listed with their reason.
+epoch floor) are listed with their reason. Scan shift through all six chains
+of the final netlist passes (3,721 flops, chains of 616 and 621).
 
 Bank
 ----
@@ -100,8 +101,8 @@ signoff/l2s_bank.toml``, 23 checks passed):
      - no row in ``runs/signoff.csv`` yet
 
 The bank has 34,080 cells at 51.2% utilization and 0.1% SLVT. Scan shift
-through all eight chains of the final netlist passes (the Makefile's
-``signoff`` target runs it).
+through all eight chains of the final netlist passes (8,580 flops, chains of
+1,069 and 1,073).
 
 Top
 ---
