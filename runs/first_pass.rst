@@ -21,7 +21,7 @@ nets were routed again.
 
    * - Figure
      - Flow, after the ECO
-     - Sign-off (tag-signoff-1)
+     - Sign-off (tag-signoff-2)
    * - Setup, ``func``, SS / TT / FF (ps)
      - -27.8 / +51.4 / +92.5
      - -31.9 at SS, 35 of 8,788 endpoints, 360 ps in all
@@ -46,14 +46,15 @@ against 285 ps at the flops), which protects their 50 ps of hold but takes
 the read side or a tighter ``iss_source`` budget, and both rebuild the tag from
 its clock tree.
 
-In tag-signoff-1 DRC, LVS, routing, equivalence, crossings, clocks, electrical,
-constraints, exceptions, parasitics and corners passed. Its bench-based checks
-could not build, because the tag's sign-off configuration named only the tag's
-memory and the slice's bench also holds the banks'. With the banks' memories
-and all eleven bench runs named (tag-function-2), bench (14 of 14), coverage
-and mutants pass; gatesim and power passed in tag-function-1. The constant
-outputs (write-back entry bits that never change, the low six bits of the
-epoch floor) are listed with their reason. Scan shift through all six chains
+In tag-signoff-1 the bench-based checks could not build, because the tag's
+sign-off configuration named only the tag's memory and the slice's bench also
+holds the banks'. With the banks' memories and all eleven bench runs named, and
+the constant outputs (write-back entry bits that never change, the low six
+bits of the epoch floor) listed with their reason, the whole run was repeated
+(tag-signoff-2): 25 checks pass, among them drc, lvs, equiv, rtl, routing,
+gatesim (22 of 22), bench (14 of 14), coverage, mutants, clocks, electrical and
+power. It fails slack (the -31.9 ps above), ir (1.18% on VDD, 1.01% on VSS,
+at the memories' clock buffers) and record (no row in ``runs/signoff.csv``). Scan shift through all six chains
 of the final netlist passes (3,721 flops, chains of 616 and 621).
 
 Bank
@@ -138,6 +139,4 @@ Not run in this pass
 - The top's GDS and its sign-off, and therefore flat timing across the levels
   (``tests/flat_timing``) and the slice's layout targets
   (``tests/layout_targets``), which need the top's final database.
-- A whole sign-off run of the tag after its configuration was completed: the
-  figures above come from tag-signoff-1 and tag-function-1 and -2.
 - ``runs/signoff.csv`` for the record check.

@@ -138,7 +138,7 @@ an estimate.
      - 0
      - 3 (M4 spacing); deck DRC clean
      - 20,077 / 34,080
-   * - tag-signoff-1 (pass-1)
+   * - tag-signoff-2 (pass-1)
      - ``l2s_tag``
      - routed, ECO, GDS, sign-off
      - -31.9 (SS)

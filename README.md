@@ -12,9 +12,9 @@ on the north edge.
 
 The design is not signed off. The RTL is frozen (see the specification's *RTL
 freeze*). In the first full pass (pass-1) the tag and the bank were taken to
-GDS and through the whole sign-off command: DRC, LVS, equivalence, gate-level
-simulation, mutants, coverage and IR drop pass on the bank, and DRC, LVS and
-equivalence on the tag, but both miss timing. The top's clock tree was built
+GDS and through the whole sign-off command. DRC, LVS, equivalence, gate-level
+simulation, mutants and coverage pass on both, and IR drop on the bank. Both
+miss timing, and the tag's drop is 1.18% against 1%. The top's clock tree was built
 and balanced against the partitions' views, and its global route overflows
 heavily, so the top has no GDS yet and flat timing has not run.
 
@@ -26,14 +26,14 @@ heavily, so the top has no GDS yet and flat timing has not run.
 | Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-3, `+test=latency` |
 | Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-3, `+test=drain` |
 | Bench runs | all pass | 11 runs, all pass | bench-3; bank-signoff-1 (14 of 14) |
-| Coverage | 90% of lines and branches | 99.37% lines, 98.88% branches on the slice; passes on the bank and the tag | mutants-2; bank-signoff-1, tag-function-2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 on the slice; passes on the bank and the tag | mutants-2; bank-signoff-1, tag-function-2 |
-| Gate-level simulation | passes | bank 22 of 22; tag 2 of 2 | bank-signoff-1, tag-function-1 |
-| Setup at every corner and mode | no negative slack | bank -127.9 ps, tag -31.9 ps at SS `func` | bank-signoff-1, tag-signoff-1 |
-| Hold at every corner and mode | no negative slack | bank -64.1 ps at FF (1,521 endpoints); tag passes | bank-signoff-1, tag-signoff-1 |
+| Coverage | 90% of lines and branches | 99.37% lines, 98.88% branches on the slice; passes on the bank and the tag | mutants-2; bank-signoff-1, tag-signoff-2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 on the slice; passes on the bank and the tag | mutants-2; bank-signoff-1, tag-signoff-2 |
+| Gate-level simulation | passes | bank 22 of 22; tag 22 of 22 | bank-signoff-1, tag-signoff-2 |
+| Setup at every corner and mode | no negative slack | bank -127.9 ps, tag -31.9 ps at SS `func` | bank-signoff-1, tag-signoff-2 |
+| Hold at every corner and mode | no negative slack | bank -64.1 ps at FF (1,521 endpoints); tag passes | bank-signoff-1, tag-signoff-2 |
 | Clock slew | at most 60 ps (sign-off) | bank 311 ps on 98 pins at TT | bank-signoff-1 |
-| DRC, LVS | clean | bank and tag clean; bank router check 3 M4 spacing markers | bank-signoff-1, tag-signoff-1 |
-| Static drop | 1% in each partition | bank passes; tag 1.18% (VDD) | bank-signoff-1, tag-function-1 |
+| DRC, LVS | clean | bank and tag clean; bank router check 3 M4 spacing markers | bank-signoff-1, tag-signoff-2 |
+| Static drop | 1% in each partition | bank passes; tag 1.18% (VDD) | bank-signoff-1, tag-signoff-2 |
 | Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,077 synthesized, 34,080 final | pass-1 |
 | Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,909 synthesized, 21,738 final | pass-1 |
 | Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 28,660 synthesized, 70,879 after the clock tree (26,616 hold buffers) | top-grt-1 |
