@@ -54,7 +54,9 @@ bits of the epoch floor) listed with their reason, the whole run was repeated
 (tag-signoff-2): 25 checks pass, among them drc, lvs, equiv, rtl, routing,
 gatesim (22 of 22), bench (14 of 14), coverage, mutants, clocks, electrical and
 power. It fails slack (the -31.9 ps above), ir (1.18% on VDD, 1.01% on VSS,
-at the memories' clock buffers) and record (no row in ``runs/signoff.csv``). Scan shift through all six chains
+at the memories' clock buffers) and record (no row in ``runs/signoff.csv``).
+tag-signoff-3, the same run with ``--record``, gave the same results and wrote
+the tag's figures to ``runs/signoff.csv``. Scan shift through all six chains
 of the final netlist passes (3,721 flops, chains of 616 and 621).
 
 Bank
@@ -99,9 +101,11 @@ signoff/l2s_bank.toml``, 23 checks passed):
    * - routing
      - 3 M4 spacing markers at memory read-data pins
    * - record
-     - no row in ``runs/signoff.csv`` yet
+     - no row in ``runs/signoff.csv`` then; written by bank-signoff-2 below
 
-The bank has 34,080 cells at 51.2% utilization and 0.1% SLVT. Scan shift
+bank-signoff-2, the same run with ``--record``, gave the same results and wrote
+the bank's figures to ``runs/signoff.csv``. The bank has 34,080 cells at 51.2%
+utilization and 0.1% SLVT. Scan shift
 through all eight chains of the final netlist passes (8,580 flops, chains of
 1,069 and 1,073).
 
@@ -139,4 +143,3 @@ Not run in this pass
 - The top's GDS and its sign-off, and therefore flat timing across the levels
   (``tests/flat_timing``) and the slice's layout targets
   (``tests/layout_targets``), which need the top's final database.
-- ``runs/signoff.csv`` for the record check.

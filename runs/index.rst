@@ -166,5 +166,8 @@ Records:
   grt-4.
 * `First full pass <first_pass.rst>`_: pass-1 of every level, the partitions'
   sign-off runs and the top's global route.
+* ``signoff.csv``: the partitions' main figures, written by ``signoff run
+  --record`` in bank-signoff-2 and tag-signoff-3, for the sign-off's record
+  check.
 * `Bench and models <bench_closure.rst>`_: the bench on the assembled slice,
   the protocol models, the mutant runs and coverage.
