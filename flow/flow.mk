@@ -12,10 +12,11 @@ IMAGE_STAGE    = 4_place
 VIEW_STAGE     = final
 CLOCK_PERIOD  := 943
 
-# Router iterations: the kit's defaults, and caps for the top's first pass, which end a congested route with its
-# overflow and violations counted
-GRT_ITERATIONS_brant_l2s   := 10
-ROUTE_ITERATIONS_brant_l2s := 3
+# Router iterations: the kit's defaults, and caps for the top, which end a congested route with its overflow and
+# violations counted rather than running on for hours (each of the top's global-route iterations takes about two
+# minutes)
+GRT_ITERATIONS_brant_l2s   := 20
+ROUTE_ITERATIONS_brant_l2s := 40
 GRT_ITERATIONS   := $(or $(GRT_ITERATIONS_$(LEVEL)),50)
 ROUTE_ITERATIONS := $(or $(ROUTE_ITERATIONS_$(LEVEL)),64)
 
@@ -102,7 +103,7 @@ $(B)/4_place.odb: $(B)/4_place.inputs
 # The top balances its partitions' clock pins against its own registers first (cts_top.tcl)
 CTS_SCRIPT := $(if $(PARTITIONS_$(LEVEL)),cts_top,cts)
 $(B)/5_cts.inputs: $(B)/4_place.odb FORCE
-	@$(STAMP) $@ $(B)/4_place.odb $(PARTITION_VIEWS) $(COMMON) $(if $(PARTITIONS_$(LEVEL)),flow/scripts/cts_top.tcl) \
+	@$(STAMP) $@ $(B)/4_place.odb $(PARTITION_VIEWS) $(COMMON) $(if $(PARTITIONS_$(LEVEL)),flow/scripts/cts_top.tcl flow/scripts/scan_restitch.tcl) \
 		flow/scripts/cts.tcl flow/scripts/cell_mix.tcl
 $(B)/5_cts.odb: $(B)/5_cts.inputs
 	$(call openroad_stage,$(CTS_SCRIPT))

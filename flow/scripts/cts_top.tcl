@@ -38,6 +38,72 @@ proc pad_clock {pins count} {
     }
 }
 
+# The clock gate, if any, above a register's clock pin, through the tree's buffers
+proc gate_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Mean SS arrival of the registers behind each clock gate, and of the ungated ones under "", in ps
+proc group_arrivals {} {
+    set block [ord::get_db_block]
+    set sums [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set inst [$block findInst [sta::get_full_name [$pin instance]]]
+        set gate [gate_above [$inst findITerm CLK]]
+        dict lappend sums $gate [sta::time_sta_ui [dict get $corners SS]]
+    }
+    return [dict map {gate values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+# The tree builder balances the gated branches against the ungated ones only coarsely: after the first pass's
+# tree the groups' means spread over 63 ps at FF, and some 5,800 data inputs needed hold buffers. Each gate whose
+# registers come early gets delay buffers on its clock pin, up to the ungated registers' mean.
+proc balance_gated_groups {} {
+    set ::clock_tree_built 1
+    read_constraints func
+    estimate_parasitics -placement
+    set means [group_arrivals]
+    if {![dict exists $means ""]} {
+        error "cts: no ungated registers found"
+    }
+    set target [dict get $means ""]
+    set padded 0
+    dict for {gate mean} $means {
+        if {$gate eq "" || $target - $mean < 12.0} {
+            continue
+        }
+        set count [expr {int(round(($target - $mean) / 20.0))}]
+        pad_clock [list [string map {[ \\[ ] \\]} $gate]/CLK] $count
+        incr padded $count
+    }
+    estimate_parasitics -placement
+    set after [group_arrivals]
+    set spread_before [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+    set spread_after [expr {[tcl::mathfunc::max {*}[dict values $after]] - [tcl::mathfunc::min {*}[dict values $after]]}]
+    puts [format "cts: %d register groups, means spread %.1f ps before and %.1f ps after %d delay buffers (SS, ungated mean %.1f ps)" \
+        [dict size $means] $spread_before $spread_after $padded $target]
+}
+
 proc clock_tree_synthesis {args} {
     global settings
     set block [ord::get_db_block]
@@ -101,6 +167,10 @@ proc clock_tree_synthesis {args} {
     repair_clock_nets
     detailed_placement
 
+    # Gated groups against the ungated registers, then the partitions against the top
+    balance_gated_groups
+    detailed_placement
+
     # Balance
     # Each partition's registers against the mean of the top's, at SS with placement parasitics. A BUFx4 with its
     # short net adds some 20 ps, so the padding is counted in steps measured after the first one.
@@ -144,6 +214,9 @@ proc clock_tree_synthesis {args} {
             [expr {[pin_arrival $name/clk] + [view_insertion $master]}] [mean_clock_arrival clk SS]]
     }
     detailed_placement
+
+    # Chains along the leaves, before hold repair
+    source flow/scripts/scan_restitch.tcl
 }
 
 source flow/scripts/cts.tcl

@@ -11,6 +11,11 @@ set_wire_parasitics
 # its tracks back for detailed routing, as the kit's own flow does.
 set_routing_layers -signal M2-$settings(route_top_layer) -clock M4-$settings(route_top_layer)
 set_global_routing_layer_adjustment M2-$settings(route_top_layer) 0.25
+# At the top, M6 and M7 run over the partitions, which have no pins there, so a tenth of their tracks is held back
+# instead: the first pass's top overflowed 92,174 on M6 with a quarter held back.
+if {[llength $settings(partitions)]} {
+    set_global_routing_layer_adjustment M6-M7 0.10
+}
 
 # Route
 # Overflow is allowed so that the database, the reports and the picture show where it lies.
