@@ -133,7 +133,10 @@ Plan review
      - Top floorplan and global-route run, clock tree built to the ingress
      - open: clock tree built to the ingress and every partition
        (top-grt-1), but the global route overflows by 162,650 after 26,616
-       hold buffers
+       hold buffers; with the chains restitched (14,591 hold buffers,
+       top-grt-2) it still overflows (263,154), because M6 over the banks is
+       full with the top's own horizontal wiring (1,890 nets cross the
+       middle of the die at placement)
    * - 11
      - A response slot is held 11 cycles against 8 skid entries, which caps
        throughput at 0.73 a cycle. A bank-queue slot is held about 7 cycles,

@@ -299,6 +299,13 @@ as short as those of the other port registers. A chain must not end on the flop
 that first samples ``rst_n``, so when that flop comes last it trades places with
 the one before it.
 
+Once the clock tree is built, each chain keeps its flops and its two ends, and
+its middle is reordered leaf by leaf: the flops on one leaf net of the tree
+follow each other, and the leaves are taken nearest first. A link between two
+flops on one leaf needs no hold buffer, where a link across gated branches
+usually does. At the top this cut the chains' leaf changes from 13,728 to 2,616
+and the hold buffers after the tree from 26,616 to 14,591 (top-cts-2).
+
 The bank has 8 chains, the tag 6 and the top 16. The bank's 8,580 scan flops,
 for example, make chains of up to 1,073 flops, under the limit of 1,200.
 

@@ -156,6 +156,42 @@ an estimate.
      - 162,650
      - not run
      - 28,660 / 70,879
+   * - top-cts-2 (pass-2)
+     - ``brant_l2s``
+     - clock tree, gated groups padded, chains restitched
+     - -43.4 (SS, after the tree)
+     - -341.2
+     - -5.2 (FF)
+     - not run
+     - not run
+     - 28,660 / 58,881
+   * - top-grt-2 (pass-2)
+     - ``brant_l2s``
+     - global route of top-cts-2
+     - -1,072 (SS, global-route parasitics)
+     - -806,281
+     - -725.5 (FF)
+     - 263,154
+     - not run
+     - 28,660 / 58,881
+   * - bank-signoff-3 (pass-2)
+     - ``l2s_bank``
+     - chains restitched, routed, no ECO, GDS, sign-off
+     - -327.8 (SS)
+     - -2,817
+     - -77.2 (FF, 542 endpoints)
+     - 169
+     - 2 (M4 spacing); deck DRC clean
+     - 20,077 / 29,142
+   * - tag-signoff-4 (pass-2)
+     - ``l2s_tag``
+     - chains restitched, routed, ECO, GDS, sign-off
+     - -16.8 (SS)
+     - -161
+     - passes
+     - 0
+     - 0; deck DRC clean
+     - 14,909 / 20,268
 
 Records:
 
@@ -166,8 +202,12 @@ Records:
   grt-4.
 * `First full pass <first_pass.rst>`_: pass-1 of every level, the partitions'
   sign-off runs and the top's global route.
+* `Second pass <second_pass.rst>`_: the top's clock tree with restitched
+  chains (top-cts-2), its global route (top-grt-2) and the cause of its M6
+  overflow, and the partitions rebuilt with restitched chains (bank-signoff-3,
+  tag-signoff-4).
 * ``signoff.csv``: the partitions' main figures, written by ``signoff run
-  --record`` in bank-signoff-2 and tag-signoff-3, for the sign-off's record
-  check.
+  --record``, last in bank-signoff-3 and tag-signoff-4, for the sign-off's
+  record check.
 * `Bench and models <bench_closure.rst>`_: the bench on the assembled slice,
   the protocol models, the mutant runs and coverage.

@@ -30,7 +30,7 @@ model = ["models/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and chained by location after placement"
+reason = "scan flops are swapped in at the floorplan, chained by location after placement and reordered along the clock tree's leaves after it is built"
 
 [[macro]]
 name = "l2s_tag"

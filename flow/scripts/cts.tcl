@@ -81,6 +81,9 @@ if {$gate ne "NULL"} {
         -buffer_name clkbuf_input_gate -net_name clknet_input_gate
 }
 
+# Scan chains along the tree's leaves, before hold repair (scan_restitch.tcl)
+source flow/scripts/scan_restitch.tcl
+
 # Timing with the built tree
 # The port budgets follow the registers' mean clock arrival, so the constraints are read again once the tree exists.
 set ::clock_tree_built 1
@@ -105,10 +108,10 @@ foreach corner {SS FF} {
 }
 
 # Setup, then hold, three times
-# Hold keeps 6 ps in hand, because a block's hold reads 4 to 6 ps worse in flat timing of the slice than alone. Each
-# scan flop's SI hangs on its neighbour's QN across two gated branches, and the registered inputs are timed from
-# the mean arrival, so some 5,900 endpoints need a buffer and the default cap of 20% of the cells (about 5,200
-# buffers) is not enough. Legal placement moves the new buffers, so the later rounds repair from legal positions.
+# Hold keeps 6 ps in hand, because a block's hold reads 4 to 6 ps worse in flat timing of the slice than alone.
+# Before the chains were restitched along the leaves, each scan flop's SI hung on its neighbour's QN across two
+# gated branches and some 5,900 of the bank's endpoints needed a buffer (1,322 after), more than the default cap
+# of 20% of the cells allows. Legal placement moves the new buffers, so the later rounds repair from legal positions.
 # Setup repair keeps buffers, or it would undo the hold repair of the round before.
 set cells [llength [$block getInsts]]
 foreach round {1 2 3} {

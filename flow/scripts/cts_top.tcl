@@ -214,9 +214,6 @@ proc clock_tree_synthesis {args} {
             [expr {[pin_arrival $name/clk] + [view_insertion $master]}] [mean_clock_arrival clk SS]]
     }
     detailed_placement
-
-    # Chains along the leaves, before hold repair
-    source flow/scripts/scan_restitch.tcl
 }
 
 source flow/scripts/cts.tcl

@@ -94,7 +94,14 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-note "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+# Fill is out at this point and was counted before, so new cells are counted by name
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr added
+    }
+}
+note "eco: $added cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
 place_fill
 global_connect
