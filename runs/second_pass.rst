@@ -98,6 +98,31 @@ region (70 by 121 um) were sized for the 13,000 cells planned, and synthesis
 gave 28,660 with 15,162 flops. Fewer hold buffers do not change this, so the
 top's detailed route was not started on top-grt-2.
 
+Counted at the same cut (x = 250 um, whole die height) on top-grt-2's route
+guides, 2,215 nets cross on M2, M4 and M6 with 4,471 guides (M6 3,404, M2 607,
+M4 460): 800 nets cross more than once, typically once over the north banks
+and once over the south ones, so the route asks for about twice the crossings
+that the nets need. At placement 1,890 nets cross it. Of these, 845 join
+only top logic, and the rest are mostly the command bus to the east banks
+(199 data bits to banks 1 and 3 alone, 48 to all four), the memory link's read
+data from the west edge to the fill buffers (162), and the west banks' read
+data on its way east to the response skids (194), besides write-back entries
+and skid entries spread along the spine. Two placements of the same netlist
+tried in scratch runs crossed as often: with the west column 60 um wider (a
+541 um die) 1,775 nets crossed the middle of the banks, and with a placement
+density of 0.85 instead of 0.6, 1,937.
+
+The top's route therefore needs either fewer horizontal nets through the
+middle of the die or fewer crossings for each (both bank rows' nets taking one
+trunk along the spine), and that is a change to the floorplan, the banks'
+pin order or the top's RTL, to be judged at global route first.
+
+The bank's clock slew miss was read once more on its pass-2 layout at TT: the
+leaf ``clknet_leaf_8_u_write_gate.gated_clk`` (BUFx12, 42.5 fF) has 14 flops
+between x = 128 and 133 um and two at x = 170 um, and those two see 358 ps of
+slew and 108 ps of wire delay. The cause (a detour or a thin layer on that
+branch) has not been found yet.
+
 .. image:: brant_l2s_grt2_congestion.png
    :width: 600
 
