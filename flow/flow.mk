@@ -123,11 +123,10 @@ $(B)/6_route.odb: $(B)/6_route.inputs
 	$(call openroad_stage,route)
 
 # Timing repair on the routed database with its extracted parasitics, and an incremental route
-# The bank's first pass takes its routed database as it is: with its 1,705 and more hold buffers the ECO's route
-# had 9,414 violations left after ten iterations, where the bank's first route had taken 25 minutes in all. The
-# top's first pass has no ECO either, since its route is left unfinished.
+# In the first pass the bank took its routed database as it was: with its 1,705 and more hold buffers the ECO's
+# route had 9,414 violations left after ten iterations. With the chains restitched its hold misses are fewer. The
+# top has no ECO yet, since its route is left unfinished.
 ECO_SCRIPT := $(if $(PARTITIONS_$(LEVEL)),eco_top,eco)
-ECO_SKIP_l2s_bank := 1
 ECO_SKIP_brant_l2s := 1
 $(B)/7_eco.inputs: $(B)/6_route.odb FORCE
 	@$(STAMP) $@ $(B)/6_route.odb $(B)/6_route.spef $(PARTITION_VIEWS) $(COMMON) flow/scripts/fill.tcl flow/scripts/eco.tcl \

@@ -192,6 +192,24 @@ an estimate.
      - 0
      - 0; deck DRC clean
      - 14,909 / 20,268
+   * - bank-signoff-4 (pass-2)
+     - ``l2s_bank``
+     - bank-signoff-3's route with an ECO (electrical, setup, hold)
+     - -205.3 (SS)
+     - -1,470
+     - -82.8 (FF, 132 endpoints)
+     - 169
+     - 2 (M4 spacing); deck DRC clean
+     - 20,077 / 30,920
+   * - tag-signoff-5 (pass-2)
+     - ``l2s_tag``
+     - tag-signoff-4 with the ECO's electrical repair
+     - -22.2 (SS)
+     - -319
+     - passes
+     - 0
+     - 0; deck DRC clean
+     - 14,909 / 20,271
 
 Records:
 
@@ -204,10 +222,10 @@ Records:
   sign-off runs and the top's global route.
 * `Second pass <second_pass.rst>`_: the top's clock tree with restitched
   chains (top-cts-2), its global route (top-grt-2) and the cause of its M6
-  overflow, and the partitions rebuilt with restitched chains (bank-signoff-3,
-  tag-signoff-4).
+  overflow, and the partitions rebuilt with restitched chains (bank-signoff-3
+  and -4, tag-signoff-4 and -5).
 * ``signoff.csv``: the partitions' main figures, written by ``signoff run
-  --record``, last in bank-signoff-3 and tag-signoff-4, for the sign-off's
+  --record``, last in bank-signoff-4 and tag-signoff-5, for the sign-off's
   record check.
 * `Bench and models <bench_closure.rst>`_: the bench on the assembled slice,
   the protocol models, the mutant runs and coverage.

@@ -225,5 +225,71 @@ new route made them worse has not been traced. The clock slew miss stays on
 the same leaf net as in pass-1 (``clknet_leaf_8_u_write_gate.gated_clk``, a
 BUFx12 with 16 flops over 42 um), also not traced yet.
 
+ECO with electrical repair
+--------------------------
+
+The ECO stage (``flow/scripts/eco.tcl``) now runs ``repair_design`` on the
+extracted parasitics ahead of its setup and hold repair, and the bank takes
+the ECO again (``ECO_SKIP_l2s_bank`` is gone). On the bank it buffered 93
+nets (52 buffers), inserted 1,726 hold buffers for 995 endpoints and routed
+10,542 nets again; the router came down from 27,575 violations to 2. On the
+tag it fixed the one slew miss and added 42 cells. Both were judged again
+(bank-signoff-4, tag-signoff-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bank, no ECO (bank-signoff-3)
+     - Bank, ECO (bank-signoff-4)
+     - Tag (tag-signoff-4)
+     - Tag (tag-signoff-5)
+   * - Setup, worst at SS (ps)
+     - -327.8 (54 endpoints)
+     - -205.3 (48 endpoints, 1,470 ps in all, into a check memory's
+       ``wd_in``)
+     - -16.8
+     - -22.2 (34 endpoints, ``iss_addr[6]`` into a register file's read
+       address)
+   * - Hold, worst at FF (ps)
+     - -77.2 (542 endpoints)
+     - -82.8 (132 endpoints, a scan input at worst)
+     - passes
+     - passes
+   * - Scan output setup at SS (ps)
+     - -75.3
+     - -80.8
+     - passes
+     - passes
+   * - Clock slew at TT (limit 60 ps)
+     - 363 ps, 90 pins
+     - 372 ps, 111 pins
+     - passes
+     - passes
+   * - Port register skew (limit 47 ps)
+     - passes
+     - 94 ps, 10 of 720 registers
+     - passes
+     - passes
+   * - Pins over the slew limit at SS
+     - 514, worst 1.03 ns
+     - 110, worst 0.83 ns
+     - 3
+     - none
+   * - Final cells, utilization (flow)
+     - 29,142, 47.8%
+     - 30,920, 49.0%
+     - 20,268, 50.7%
+     - 20,271, 50.7%
+
+All other checks pass on both (23 on the bank, with drc, lvs, gatesim and ir;
+25 on the tag, which now fails only slack and ir). The ECO's reroute takes
+the nets of every changed cell's row neighbours, clock pins included, which
+may be why the bank's port-register skew and clock slew grew; that has not
+been checked. Most of the bank's remaining slew misses are read-out nets whose
+extracted load ``repair_design`` did not act on (110 pins remain), and its
+worst setup path is again the one into the check memories' write data that
+pass-1 found.
+
 The top was not rebuilt against the pass-2 views, since its route is blocked
 by the M6 demand above, which does not depend on them.

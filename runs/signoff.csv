@@ -5,33 +5,33 @@ l2s_bank,bench_hit_latency_bank0,11
 l2s_bank,bench_hit_latency_bank1,11
 l2s_bank,bench_hit_latency_bank2,11
 l2s_bank,bench_hit_latency_bank3,11
-l2s_bank,cell_area_um2,4993.49
+l2s_bank,cell_area_um2,5126.79
 l2s_bank,core_area_um2,23325.1
 l2s_bank,die_area_um2,23665.5
 l2s_bank,excepted_endpoints,0
 l2s_bank,exceptions,2
-l2s_bank,hold_slack_ns,-0.077209
+l2s_bank,hold_slack_ns,-0.082823
 l2s_bank,period_ns,0.943
-l2s_bank,power_mw,66.6649
-l2s_bank,setup_slack_ns,-0.327815
+l2s_bank,power_mw,66.7259
+l2s_bank,setup_slack_ns,-0.205246
 l2s_bank,synth_cells,20065
 l2s_bank,timed_endpoints,37562
-l2s_bank,wire_length_um,296199
+l2s_bank,wire_length_um,303437
 l2s_tag,bench_accepted_per_kcycle,1000
 l2s_tag,bench_drain_cycles,4241
 l2s_tag,bench_hit_latency_bank0,11
 l2s_tag,bench_hit_latency_bank1,11
 l2s_tag,bench_hit_latency_bank2,11
 l2s_tag,bench_hit_latency_bank3,11
-l2s_tag,cell_area_um2,2899.95
+l2s_tag,cell_area_um2,2899.28
 l2s_tag,core_area_um2,8390.44
 l2s_tag,die_area_um2,8597.53
 l2s_tag,excepted_endpoints,0
 l2s_tag,exceptions,2
-l2s_tag,hold_slack_ns,0.003331
+l2s_tag,hold_slack_ns,0.004003
 l2s_tag,period_ns,0.943
-l2s_tag,power_mw,67.3087
-l2s_tag,setup_slack_ns,-0.016843
+l2s_tag,power_mw,67.3063
+l2s_tag,setup_slack_ns,-0.022209
 l2s_tag,synth_cells,14900
 l2s_tag,timed_endpoints,17922
-l2s_tag,wire_length_um,175902
+l2s_tag,wire_length_um,175985

@@ -44,6 +44,9 @@ slacks "before eco"
 # that lands on a partition at the top may have to move off it.
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance first: read-out nets that placement's wire estimates left unbuffered reach 1 ns of slew on
+# the routed bank (bank-signoff-3). New nets have no extracted values and are estimated (EST-0027).
+repair_design
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin 5
 repair_timing -hold -hold_margin 4 -max_buffer_percent 20
 set locked {}

@@ -13,12 +13,13 @@ on the north edge.
 The design is not signed off. The RTL is frozen (see the specification's *RTL
 freeze*). The tag and the bank have been taken to GDS and through the whole
 sign-off command twice; in the second pass (pass-2) their scan chains were
-restitched along the clock tree's leaves. DRC, LVS, equivalence, gate-level
-simulation, mutants and coverage pass on both, and IR drop on the bank. Both
-miss setup, the bank also hold and clock slew, and the tag's drop is 1.18%
-against 1%. The top's clock tree now needs 14,591 hold buffers instead of
-26,616, but its global route still overflows: M6, the only horizontal layer
-over the banks, is full over all four of them with the top's own wiring
+restitched along the clock tree's leaves, and both took an ECO. DRC, LVS,
+equivalence, gate-level simulation, mutants and coverage pass on both, and IR
+drop on the bank. Both miss setup; the bank also misses hold, clock slew, port
+register skew and the slew limit, and the tag's drop is 1.18% against 1%. The
+top's clock tree now needs 14,591 hold buffers instead of 26,616, but its
+global route still overflows: M6, the only horizontal layer over the banks, is
+full over all four of them with the top's own wiring
 (runs/second_pass.rst). The top therefore has no GDS, no sign-off run and no
 flat timing yet.
 
@@ -29,22 +30,22 @@ flat timing yet.
 | Hit throughput | 1000 requests per 1000 cycles | 1000 | bench-3, `+test=workload` |
 | Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-3, `+test=latency` |
 | Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-3, `+test=drain` |
-| Bench runs | all pass | 11 runs, all pass | bench-3; bank-signoff-3, tag-signoff-4 (14 of 14) |
-| Coverage | 90% of lines and branches | 99.37% lines, 98.88% branches on the slice; passes on the bank and the tag | mutants-2; bank-signoff-3, tag-signoff-4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 on the slice; passes on the bank and the tag | mutants-2; bank-signoff-3, tag-signoff-4 |
-| Gate-level simulation | passes | bank 22 of 22; tag 22 of 22 | bank-signoff-3, tag-signoff-4 |
-| Setup at every corner and mode | no negative slack | bank -327.8 ps, tag -16.8 ps at SS `func` (pass-1: -127.9, -31.9) | bank-signoff-3, tag-signoff-4 |
-| Hold at every corner and mode | no negative slack | bank -77.2 ps at FF (542 endpoints; pass-1: -64.1, 1,521); tag passes | bank-signoff-3, tag-signoff-4 |
-| Clock slew | at most 60 ps (sign-off) | bank 363 ps on 90 pins at TT; tag passes | bank-signoff-3, tag-signoff-4 |
-| DRC, LVS | clean | bank and tag clean; bank router check 2 M4 spacing markers | bank-signoff-3, tag-signoff-4 |
-| Static drop | 1% in each partition | bank passes; tag 1.18% (VDD) | bank-signoff-3, tag-signoff-4 |
-| Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,077 synthesized, 29,142 final | pass-2 |
-| Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,909 synthesized, 20,268 final | pass-2 |
+| Bench runs | all pass | 11 runs, all pass | bench-3; bank-signoff-4, tag-signoff-5 (14 of 14) |
+| Coverage | 90% of lines and branches | 99.37% lines, 98.88% branches on the slice; passes on the bank and the tag | mutants-2; bank-signoff-4, tag-signoff-5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 on the slice; passes on the bank and the tag | mutants-2; bank-signoff-4, tag-signoff-5 |
+| Gate-level simulation | passes | bank 22 of 22; tag 22 of 22 | bank-signoff-4, tag-signoff-5 |
+| Setup at every corner and mode | no negative slack | bank -205.3 ps, tag -22.2 ps at SS `func` (pass-1: -127.9, -31.9) | bank-signoff-4, tag-signoff-5 |
+| Hold at every corner and mode | no negative slack | bank -82.8 ps at FF (132 endpoints; pass-1: -64.1, 1,521); tag passes | bank-signoff-4, tag-signoff-5 |
+| Clock slew | at most 60 ps (sign-off) | bank 372 ps on 111 pins at TT; tag passes | bank-signoff-4, tag-signoff-5 |
+| DRC, LVS | clean | bank and tag clean; bank router check 2 M4 spacing markers | bank-signoff-4, tag-signoff-5 |
+| Static drop | 1% in each partition | bank passes; tag 1.18% (VDD) | bank-signoff-4, tag-signoff-5 |
+| Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,077 synthesized, 30,920 final | pass-2 (bank-signoff-4) |
+| Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,909 synthesized, 20,271 final | pass-2 (tag-signoff-5) |
 | Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 28,660 synthesized, 58,881 after the clock tree (14,591 hold buffers) | top-cts-2 |
-| Utilization | bank 52%, tag 54% on the final layout | bank 47.8%, tag 50.7% | pass-2 |
-| SLVT share | at most 35% | bank 0.1%, tag 1.2%, top 1.3% | pass-2 (top: top-cts-2) |
-| Outline | about 2:1 | 480.7 x 255.7 um (1.88:1) | place-3 |
-| Bank global route | no overflow | 0 | grt-4 |
+| Utilization | bank 52%, tag 54% on the final layout | bank 49.0%, tag 50.7% (flow's final report) | pass-2 (bank-signoff-4, tag-signoff-5) |
+| SLVT share | at most 35% | bank 0.3%, tag 1.2%, top 1.3% | pass-2 (top: top-cts-2) |
+| Outline | about 2:1 | 480.7 x 264.3 um (1.82:1) | top-cts-2 (the top's floorplan) |
+| Bank global route | no overflow | 169 (grt-4: 0) | pass-2 (bank-signoff-4) |
 | Top global route | no overflow | 263,154 (fails; 162,650 in top-grt-1) | top-grt-2 |
 | Flat timing of the slice | no negative slack | not run (no top GDS) | |
 
