@@ -289,7 +289,8 @@ may be why the bank's port-register skew and clock slew grew; that has not
 been checked. Most of the bank's remaining slew misses are read-out nets whose
 extracted load ``repair_design`` did not act on (110 pins remain), and its
 worst setup path is again the one into the check memories' write data that
-pass-1 found.
+pass-1 found. Scan shift through both ECO'd final netlists passes (bank 8
+chains and 8,580 flops, tag 6 chains and 3,721 flops).
 
 The top was not rebuilt against the pass-2 views, since its route is blocked
 by the M6 demand above, which does not depend on them.
