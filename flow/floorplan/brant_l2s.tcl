@@ -3,6 +3,7 @@
 set margin $settings(core_margin)
 set spine  $settings(spine)
 set gap    $settings(channel)
+set west   $settings(west_logic)
 
 # Partition sizes from their abstracts
 proc master_size {name} {
@@ -13,10 +14,10 @@ lassign [master_size l2s_bank] bank_width bank_height
 lassign [master_size l2s_tag] tag_width tag_height
 
 # Die and rows
-# The rows of banks and the spine set the height. The width is the west column, both bank columns with a plain
-# channel before each, and the east strip.
+# The rows of banks and the spine set the height. The width is the west column (a strip of top logic and the tag),
+# both bank columns with a plain channel before each, and the east strip.
 set die_height [expr {2 * ($bank_height + $margin) + $spine}]
-set die_width  [expr {2 * $margin + $tag_width + 2 * ($gap + $bank_width) + $settings(east_strip)}]
+set die_width  [expr {2 * $margin + $west + $tag_width + 2 * ($gap + $bank_width) + $settings(east_strip)}]
 set die_width  [expr {0.054 * ceil($die_width / 0.054)}]
 set die_height [expr {0.27 * ceil($die_height / 0.27)}]
 initialize_floorplan -site asap7sc7p5t \
@@ -35,8 +36,9 @@ proc snap {value {direction down}} {
     return [expr {0.048 * $steps}]
 }
 set north_y [snap [expr {$die_height - $margin - $bank_height}]]
-set west_x  [snap [expr {$margin + $tag_width + $gap}]]
-set east_x  [snap [expr {$margin + $tag_width + 2 * $gap + $bank_width}]]
+set tag_x   [snap [expr {$margin + $west}] up]
+set west_x  [snap [expr {$margin + $west + $tag_width + $gap}]]
+set east_x  [snap [expr {$margin + $west + $tag_width + 2 * $gap + $bank_width}]]
 set south_y [snap $margin up]
 proc partition {master name} {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -47,7 +49,7 @@ proc partition {master name} {
     error "no $master instance named $name"
 }
 place_macro -macro_name [partition l2s_tag u_tag] -orientation R0 \
-    -location [list [snap $margin up] [snap [expr {$die_height - $margin - $tag_height}]]]
+    -location [list $tag_x [snap [expr {$die_height - $margin - $tag_height}]]]
 place_macro -macro_name [partition l2s_bank u_bank0] -location [list $west_x $north_y] -orientation R0
 place_macro -macro_name [partition l2s_bank u_bank1] -location [list $east_x $north_y] -orientation MY
 place_macro -macro_name [partition l2s_bank u_bank2] -location [list $west_x $south_y] -orientation MX
@@ -100,7 +102,7 @@ set tag_scan {}
 foreach bit {16 17 18 19 20 21} {
     lappend tag_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-place_pin_line $tag_scan bottom M7 [expr {$margin + 10.0}] [expr {$margin + 40.0}]
+place_pin_line $tag_scan bottom M7 [expr {$tag_x + 10.0}] [expr {$tag_x + 40.0}]
 set test_pins {}
 foreach name [concat [ports_like scan_in*] [ports_like scan_out*] rst_n scan_en] {
     if {$name ni $tag_scan} {

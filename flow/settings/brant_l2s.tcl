@@ -10,6 +10,7 @@ set settings(core_margin)     0.54
 set settings(spine)           20.0
 set settings(east_strip)      8.0
 set settings(channel)         6.0
+set settings(west_logic)      0.0
 set settings(keepout_x)       0.54
 set settings(keepout_y)       0.54
 
