@@ -4,11 +4,12 @@ Floorplan
 The slice is a rectangle about twice as wide as it is tall. Requests enter on
 the west edge and responses leave on the east edge, so data flows west to east
 along a spine of top-level logic that runs between two rows of banks. The west
-column holds the tag partition in its north half and the ingress region in its
-south half. Each bank faces the spine with its pins, and its memories stand in
-columns that face each other across narrow logic channels. The scripts in
-``flow/floorplan`` build each level from these rules and find every macro by
-its master and instance name, so the sizes below follow the netlist.
+column holds a strip of top logic along the west edge, and beside it the tag
+partition in its north half and the ingress region in its south half. Each bank
+faces the spine with its pins, and its memories stand in columns that face each
+other across narrow logic channels. The scripts in ``flow/floorplan`` build each
+level from these rules and find every macro by its master and instance name, so
+the sizes below follow the netlist.
 
 The slice
 ---------
@@ -19,11 +20,14 @@ The slice
    * - Region
      - Size (um)
      - Holds
+   * - west strip
+     - 90 wide, full height
+     - memory pins and the memory port, with the ingress region beside it
    * - tag partition (``u_tag``)
-     - 70 wide, north-west
+     - 70 wide, north of the ingress region
      - lookup pipeline and the nine register files
    * - ingress region
-     - 70 wide, south-west, below the spine
+     - south-west, below the tag
      - request pins, ingress buffer and issue mux
    * - banks 0 and 1 (``u_bank0``, ``u_bank1``)
      - one bank each, north row
@@ -32,8 +36,8 @@ The slice
      - one bank each, south row
      - bank 2 flipped (MX), bank 3 turned (R180), pins north
    * - spine
-     - full width, 20 high
-     - configuration decoder, memory port, stations S1 and S2
+     - full width, 56 high
+     - configuration decoder, stations S1 and S2, the response skids
    * - channels
      - 6 wide, west of each bank column
      - plain channels between partitions
@@ -41,18 +45,23 @@ The slice
      - 8 wide, full height
      - response output register and response pins
 
-The die is as tall as two banks and the spine, and as wide as the west column,
-two bank columns with a 6 um channel before each, and the east strip. With banks
-of 194.8 x 100 um this gives 480.6 x 221.1 um, an outline of 2.17:1 (see
-`Sizes and utilization`_ for the banks' real height). The tag's
-height sets the ingress region's (the rest of the west column below the spine).
-Partition corners sit on the 0.048 um pitch of M4 and M5, so partition pins meet
-the top's tracks.
+The die is as tall as two banks and the spine, and as wide as the west strip,
+the tag, two bank columns with a 6 um channel before each, and the east strip.
+With the banks' 194.8 x 121.6 um this gives 570.7 x 300.2 um, an outline of
+1.90:1.
 
-The tag routes up to M6 and blocks it, so no top-level signal crosses the tag
-west to east. Horizontal top routes pass through the spine or the ingress
-region. Banks use nothing above M5, so the top runs its buses over them on M6
-and M7.
+The spine's height comes from the wires that cross the bank columns west to
+east. The tag routes up to M6 and blocks it, and the banks keep M1 to M5, so
+over a bank only M6 runs west to east, and no top-level signal crosses the tag
+that way at all. Every cut through the bank columns is crossed by some 1,900
+nets at placement: each bank's read data on its way to station S2 in the east
+or to the memory port in the west, the command bus to the banks and the fill
+data from the memory pins. These are the slice's buses, and a wider or denser
+placement did not change their count. With a 20 um spine the global route
+overflowed by 263,154, most of it on M6 over the banks. A 56 um spine adds
+about 2,000 horizontal tracks on M2, M4 and M6, and the strip west of the tag
+keeps the outline near 2:1 (runs ``top-fp-30``, ``top-fp-40`` and
+``top-fp-56`` compare spines of 30, 40 and 56 um at global route).
 
 .. list-table:: Slice pins
    :header-rows: 1
@@ -72,13 +81,13 @@ and M7.
    * - ``mem_*``
      - north
      - M7
-     - above the tag and bank 0
+     - above the west strip
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M7
      - 30 um around the channel between the bank columns, ``clk`` in the middle;
-       the tag's chains (``scan_in[21:16]``, ``scan_out[21:16]``) at the west
-       end, below the ingress region
+       the tag's chains (``scan_in[21:16]``, ``scan_out[21:16]``) further
+       west, below the tag's column
 
 Response data leaves station S2 in the spine, and each response output register
 sits in the east strip beside its pin. The response pins therefore stand close

@@ -210,6 +210,33 @@ an estimate.
      - 0
      - 0; deck DRC clean
      - 14,909 / 20,271
+   * - top-fp-30 (pass-3 trial)
+     - ``brant_l2s``
+     - 30 um spine, 40 um west strip: clock tree, global route (3 iterations)
+     - -110.7 (SS, after the tree)
+     - -1,619
+     - +3.7 (FF)
+     - 97,333
+     - not run
+     - 28,660 / 62,841
+   * - top-fp-40 (pass-3 trial)
+     - ``brant_l2s``
+     - 40 um spine, 60 um west strip: clock tree, global route (3 iterations)
+     - -94.2 (SS, after the tree)
+     - -1,312
+     - +2.1 (FF)
+     - 42,144
+     - not run
+     - 28,660 / 59,050
+   * - top-fp-56 (pass-3 trial)
+     - ``brant_l2s``
+     - 56 um spine, 90 um west strip: clock tree, global route (3 iterations)
+     - -145.5 (SS, after the tree)
+     - -2,054
+     - +3.2 (FF)
+     - 21,658
+     - not run
+     - 28,660 / 60,606
 
 Records:
 

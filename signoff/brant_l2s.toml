@@ -1,5 +1,7 @@
 include = "signoff/brant_l2s.limits.toml"
 design = "designs/brant_l2s.json"
+# The top holds every partition, so its tools get three times the usual time
+patience = 3
 
 [files]
 synth = "build/brant_l2s/synth.v"

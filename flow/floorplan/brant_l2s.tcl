@@ -57,7 +57,7 @@ place_macro -macro_name [partition l2s_bank u_bank3] -location [list $east_x $so
 
 # Pins
 # Requests enter on the west edge of the ingress region and spine, responses leave along the east strip, memory
-# pins sit on the north edge above the tag and bank 0 on M7, and clock, reset and scan at the middle of the south
+# pins sit on the north edge on M7, and clock, reset and scan at the middle of the south
 # edge on M7, in the channel between the bank columns.
 proc place_pin_line {names edge layer from to} {
     set die    [[ord::get_db_block] getDieArea]
@@ -94,7 +94,10 @@ place_pin_line [ports_like req_*] left M4 1.0 [expr {$ingress_top - 1.0}]
 # setup by 115 ps after repair, so the pins stand within 40 um of the spine.
 set spine_middle [expr {($south_y + $bank_height + $north_y) / 2}]
 place_pin_line [ports_like rsp_*] right M4 [expr {$spine_middle - $spine / 2 - 40.0}] [expr {$spine_middle + $spine / 2 + 40.0}]
-place_pin_line [ports_like mem_*] top M7 1.0 [expr {$west_x + $bank_width - 1.0}]
+# With a strip of top logic west of the tag, the memory pins stand over that strip alone: above the tag no layer
+# runs west to east, and their registers, placed beside the pins, overflowed the router there.
+set memory_end [expr {$west > 0 ? $tag_x - 1.0 : $west_x + $bank_width - 1.0}]
+place_pin_line [ports_like mem_*] top M7 1.0 $memory_end
 set middle [expr {$west_x + $bank_width + $gap / 2}]
 # The tag's chains stand at the west end of the south edge, below the ingress region. From the middle of the
 # edge their outputs crossed 350 um of the top and missed the test-pin budget by 7 ps after repair.

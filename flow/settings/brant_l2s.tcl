@@ -6,11 +6,14 @@ set settings(memories)   {}
 set settings(partitions) {l2s_bank l2s_tag}
 
 # Floorplan (um)
+# Some 1,900 nets cross every cut through the bank columns (the banks' read data, the command bus and the fill
+# data). Over the banks only M6 runs west to east, and a 20 um spine overflowed the router by 263,154, so the spine
+# is 56 um high. The strip of top logic west of the tag keeps the outline near 2:1 and takes the memory port.
 set settings(core_margin)     0.54
-set settings(spine)           20.0
+set settings(spine)           56.0
 set settings(east_strip)      8.0
 set settings(channel)         6.0
-set settings(west_logic)      0.0
+set settings(west_logic)      90.0
 set settings(keepout_x)       0.54
 set settings(keepout_y)       0.54
 
