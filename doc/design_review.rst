@@ -129,14 +129,15 @@ Plan review
      - high
      - The tag stands in the north half of the west column and the ingress in
        the south half, with the spine between them. Store data goes from the
-       ingress to S1 directly.
+       ingress to S1 directly. Since some 1,900 nets cross the bank columns
+       and only M6 runs west to east over a bank, the spine is 56 um high,
+       with a 90 um strip of top logic west of the tag that keeps the outline
+       at 1.90:1.
      - Top floorplan and global-route run, clock tree built to the ingress
-     - open: clock tree built to the ingress and every partition
-       (top-grt-1), but the global route overflows by 162,650 after 26,616
-       hold buffers; with the chains restitched (14,591 hold buffers,
-       top-grt-2) it still overflows (263,154), because M6 over the banks is
-       full with the top's own horizontal wiring (1,890 nets cross the
-       middle of the die at placement)
+     - open: with a 20 um spine the global route overflowed by 263,154
+       (top-grt-2); with the 56 um spine it overflows by 1,548 (top-pass3),
+       and the detailed route leaves 54 violations, all on eight buffered
+       nets that cross the tag north of the spine
    * - 11
      - A response slot is held 11 cycles against 8 skid entries, which caps
        throughput at 0.73 a cycle. A bank-queue slot is held about 7 cycles,

@@ -237,6 +237,42 @@ an estimate.
      - 21,658
      - not run
      - 28,660 / 60,606
+   * - top-pass3
+     - ``brant_l2s``
+     - 56 um spine, 90 um west strip: routed (40 iterations), no ECO, GDS
+     - -653.2 (SS, extracted)
+     - -123,936
+     - -404.9 (FF)
+     - 1,548
+     - 54 router violations (53 shorts on eight nets over the tag)
+     - 28,660 / 61,000
+   * - top-signoff-1
+     - ``brant_l2s``
+     - sign-off of top-pass3
+     - -653.2 (SS, 1,115 endpoints)
+     - -123,100
+     - -404.9 (FF, 7,291 endpoints)
+     - 1,548
+     - see the record
+     - 28,660 / 61,000
+   * - flat-1
+     - slice
+     - flat timing of top-pass3 with bank-signoff-4's and tag-signoff-5's layouts
+     - -653.2 (SS ``func``)
+     - -203,659
+     - -412.1 (FF, 8,153 endpoints)
+     -
+     -
+     -
+   * - layout-targets-1
+     - slice
+     - ``tests/layout_targets`` on the final layouts of bank-signoff-4, tag-signoff-5 and top-pass3
+     -
+     -
+     -
+     -
+     -
+     - utilization fails (bank 49.0%, tag 50.7%); SLVT, channels and outline pass
 
 Records:
 
@@ -251,8 +287,11 @@ Records:
   chains (top-cts-2), its global route (top-grt-2) and the cause of its M6
   overflow, and the partitions rebuilt with restitched chains (bank-signoff-3
   and -4, tag-signoff-4 and -5).
-* ``signoff.csv``: the partitions' main figures, written by ``signoff run
-  --record``, last in bank-signoff-4 and tag-signoff-5, for the sign-off's
-  record check.
+* `Third pass <third_pass.rst>`_: the top's spine and west strip (top-fp-30,
+  -40 and -56, top-pass3), its detailed route, GDS and first sign-off run
+  (top-signoff-1), and the first flat timing of the slice (flat-1).
+* ``signoff.csv``: each level's main figures, written by ``signoff run
+  --record``, last in bank-signoff-4, tag-signoff-5 and top-signoff-1, for
+  the sign-off's record check.
 * `Bench and models <bench_closure.rst>`_: the bench on the assembled slice,
   the protocol models, the mutant runs and coverage.

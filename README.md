@@ -8,20 +8,27 @@ placements of one bank partition `l2s_bank`, and 57 memory macros. Requests
 enter on the west edge, responses leave on the east edge and the memory link is
 on the north edge.
 
-![The bank's global route with one net per memory channel (run grt-4)](runs/l2s_bank_grt4_congestion.png)
+![The slice's global route with the 56 um spine (run top-pass3)](runs/brant_l2s_grt3_congestion.png)
 
 The design is not signed off. The RTL is frozen (see the specification's *RTL
-freeze*). The tag and the bank have been taken to GDS and through the whole
-sign-off command twice; in the second pass (pass-2) their scan chains were
-restitched along the clock tree's leaves, and both took an ECO. DRC, LVS,
-equivalence, gate-level simulation, mutants and coverage pass on both, and IR
-drop on the bank. Both miss setup; the bank also misses hold, clock slew, port
-register skew and the slew limit, and the tag's drop is 1.18% against 1%. The
-top's clock tree now needs 14,591 hold buffers instead of 26,616, but its
-global route still overflows: M6, the only horizontal layer over the banks, is
-full over all four of them with the top's own wiring
-(runs/second_pass.rst). The top therefore has no GDS, no sign-off run and no
-flat timing yet.
+freeze*). Every level has now been taken to GDS and through the whole sign-off
+command. The tag and the bank went through it twice; in the second pass
+(pass-2) their scan chains were restitched along the clock tree's leaves, and
+both took an ECO. DRC, LVS, equivalence, gate-level simulation, mutants and
+coverage pass on both, and IR drop on the bank. Both miss setup; the bank also
+misses hold, clock slew, port register skew and the slew limit, and the tag's
+drop is 1.18% against 1%.
+
+In the third pass (pass-3) the top got a 56 um spine and a strip of top logic
+west of the tag, since some 1,900 nets cross the bank columns west to east and
+only M6 runs that way over a bank. Its global-route overflow fell from 263,154
+to 1,548, and the detailed route left 54 violations, all on eight nets that a
+buffering step sent across the tag (runs/third_pass.rst). The slice's GDS was
+written and signed off once (top-signoff-1), and flat timing ran across both
+levels (flat-1). The top has no ECO yet, and its clock tree, which reaches the
+response path's registers some 400 ps after the banks' outputs change, leaves
+setup -653 ps and hold -412 ps in flat timing. The misses of the last sign-off
+run of each level are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,32 +37,34 @@ flat timing yet.
 | Hit throughput | 1000 requests per 1000 cycles | 1000 | bench-3, `+test=workload` |
 | Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-3, `+test=latency` |
 | Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-3, `+test=drain` |
-| Bench runs | all pass | 11 runs, all pass | bench-3; bank-signoff-4, tag-signoff-5 (14 of 14) |
+| Bench runs | all pass | 11 runs, all pass | bench-3; bank-signoff-4, tag-signoff-5, top-signoff-1 (14 of 14) |
 | Coverage | 90% of lines and branches | 99.37% lines, 98.88% branches on the slice; passes on the bank and the tag | mutants-2; bank-signoff-4, tag-signoff-5 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 on the slice; passes on the bank and the tag | mutants-2; bank-signoff-4, tag-signoff-5 |
-| Gate-level simulation | passes | bank 22 of 22; tag 22 of 22 | bank-signoff-4, tag-signoff-5 |
-| Setup at every corner and mode | no negative slack | bank -205.3 ps, tag -22.2 ps at SS `func` (pass-1: -127.9, -31.9) | bank-signoff-4, tag-signoff-5 |
-| Hold at every corner and mode | no negative slack | bank -82.8 ps at FF (132 endpoints; pass-1: -64.1, 1,521); tag passes | bank-signoff-4, tag-signoff-5 |
-| Clock slew | at most 60 ps (sign-off) | bank 372 ps on 111 pins at TT; tag passes | bank-signoff-4, tag-signoff-5 |
-| DRC, LVS | clean | bank and tag clean; bank router check 2 M4 spacing markers | bank-signoff-4, tag-signoff-5 |
-| Static drop | 1% in each partition | bank passes; tag 1.18% (VDD) | bank-signoff-4, tag-signoff-5 |
+| Gate-level simulation | passes | bank, tag and slice 22 of 22 | bank-signoff-4, tag-signoff-5, top-signoff-1 |
+| Setup at every corner and mode | no negative slack | bank -205.3 ps, tag -22.2 ps, top -653.2 ps at SS `func` (pass-1: -127.9, -31.9) | bank-signoff-4, tag-signoff-5, top-signoff-1 |
+| Hold at every corner and mode | no negative slack | bank -82.8 ps at FF (132 endpoints; pass-1: -64.1, 1,521); tag passes; top -404.9 ps at FF (7,291 endpoints) | bank-signoff-4, tag-signoff-5, top-signoff-1 |
+| Clock slew | at most 60 ps (sign-off) | bank 372 ps on 111 pins at TT; tag passes; top 230 ps on 41 pins | bank-signoff-4, tag-signoff-5, top-signoff-1 |
+| DRC, LVS | clean | bank and tag clean; bank router check 2 M4 spacing markers; top DRC fails on the grid's V6 spacing, M6 pad height and pin widths (360 of 1,798 windows drawn), LVS 2 shorts | bank-signoff-4, tag-signoff-5, top-signoff-1 |
+| Static drop | 1% in each partition, 2% at the top | bank passes; tag 1.18% (VDD); top 3.62% (VDD), 3.80% (VSS) | bank-signoff-4, tag-signoff-5, top-signoff-1 |
 | Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,077 synthesized, 30,920 final | pass-2 (bank-signoff-4) |
 | Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,909 synthesized, 20,271 final | pass-2 (tag-signoff-5) |
-| Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 28,660 synthesized, 58,881 after the clock tree (14,591 hold buffers) | top-cts-2 |
-| Utilization | bank 52%, tag 54% on the final layout | bank 49.0%, tag 50.7% (flow's final report) | pass-2 (bank-signoff-4, tag-signoff-5) |
-| SLVT share | at most 35% | bank 0.3%, tag 1.2%, top 1.3% | pass-2 (top: top-cts-2) |
-| Outline | about 2:1 | 480.7 x 264.3 um (1.82:1) | top-cts-2 (the top's floorplan) |
+| Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 28,660 synthesized, 61,000 final | top-pass3 |
+| Utilization | bank 52%, tag 54% on the final layout | bank 49.0%, tag 50.7% | layout-targets-1 (and the flow's final reports of bank-signoff-4, tag-signoff-5) |
+| SLVT share | at most 35% | bank 0.4%, tag 1.4%, top 1.0%, slice 0.6% | layout-targets-1 (final layouts of bank-signoff-4, tag-signoff-5, top-pass3) |
+| Outline | about 2:1 | 570.7 x 300.2 um (1.90:1) | layout-targets-1 |
+| Plain channels | at most 12 um | 5.95 and 6.04 um | layout-targets-1 |
 | Bank global route | no overflow | 169 (grt-4: 0) | pass-2 (bank-signoff-4) |
-| Top global route | no overflow | 263,154 (fails; 162,650 in top-grt-1) | top-grt-2 |
-| Flat timing of the slice | no negative slack | not run (no top GDS) | |
+| Top global route | no overflow | 1,548 (fails; 263,154 with the 20 um spine in top-grt-2) | top-pass3 |
+| Flat timing of the slice | no negative slack | setup -653.2 ps at SS `func`, hold -412.1 ps at FF (8,153 endpoints) | flat-1 |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
 project's synthesis script; the final counts include repair and hold buffers,
 taps and tie cells but no fill. Every figure that passes through a memory rests
 on the kit's typical-only abstract and is an estimate. The runs are recorded in
 [runs/index.rst](runs/index.rst), the first full pass in
-[runs/first_pass.rst](runs/first_pass.rst) and the second in
-[runs/second_pass.rst](runs/second_pass.rst).
+[runs/first_pass.rst](runs/first_pass.rst), the second in
+[runs/second_pass.rst](runs/second_pass.rst) and the third, with the top's
+route and sign-off, in [runs/third_pass.rst](runs/third_pass.rst).
 
 ## Tests
 
