@@ -251,5 +251,14 @@ Read against the layout, the misses have these causes:
 
 A trial of the placement blockage over the channel north of the spine (a
 scratch checkout of commit 630aa15 with ``odb::dbBlockage_create`` in the
-floorplan) stopped in legal placement (DPL-0036), listing repair buffers
-(``wire*``) that it could not place. Its cause was not looked into.
+floorplan) stopped in legal placement (DPL-0036): 38 repair buffers
+(``wire*``) found no site within the placer's displacement limit of 100 by
+60 um. Where ``repair_design`` had put them was not looked into.
+
+The top's clock nets on the final layout were measured afterwards by the
+half-perimeter of their pins: of 2,214 clock nets, 154 span more than 60 um.
+Some are leaves, such as ``clknet_leaf_13_u_ingress.capture_clk`` (26 sinks
+over 175 um), and others the tree's upper levels (``clknet_3_3_1_clk_regs``,
+180 um). The tree builder's sink clustering left these leaves wide, since the
+flops behind one clock gate lie along the spine. Tighter clustering and
+buffer spacing for the top's tree are the next step; they have not been run.
