@@ -273,6 +273,24 @@ an estimate.
      -
      -
      - utilization fails (bank 49.0%, tag 50.7%); SLVT, channels and outline pass
+   * - bank-signoff-5
+     - ``l2s_bank``
+     - bank-signoff-4's layout judged again with ``signoff/pending``: OPEN, 24 pass, open routing, slack, clocks, electrical
+     - -205.3 (SS)
+     - -1,470
+     - -82.8 (FF, 132 endpoints)
+     - 169
+     - 2 (M4 spacing); deck DRC clean
+     - 20,077 / 30,920
+   * - tag-signoff-6
+     - ``l2s_tag``
+     - tag-signoff-5's layout judged again with ``signoff/pending``: OPEN, 26 pass, open ir, slack
+     - -22.2 (SS)
+     - -319
+     - passes
+     - 0
+     - 0; deck DRC clean
+     - 14,909 / 20,271
 
 Records:
 

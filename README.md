@@ -28,7 +28,9 @@ written and signed off once (top-signoff-1), and flat timing ran across both
 levels (flat-1). The top has no ECO yet, and its clock tree, which reaches the
 response path's registers some 400 ps after the banks' outputs change, leaves
 setup -653 ps and hold -412 ps in flat timing. The misses of the last sign-off
-run of each level are listed in `signoff/pending`.
+run of each level are listed in `signoff/pending`, so the partitions' runs
+now end `SIGNOFF OPEN` (bank-signoff-5, tag-signoff-6); the top's run
+(top-signoff-1) ended `SIGNOFF FAIL` before the list had its rows.
 
 ## Targets and results
 
