@@ -291,6 +291,15 @@ an estimate.
      - 0
      - 0; deck DRC clean
      - 14,909 / 20,271
+   * - top-cts-3 (pass-3 trial)
+     - ``brant_l2s``
+     - top-pass3's placement, tree with tighter sink clustering, global route
+     - -744.4 (SS, global-route parasitics)
+     -
+     - -441.5 (FF)
+     - 1,439
+     - not run
+     - 28,660 / 61,194
 
 Records:
 

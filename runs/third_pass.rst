@@ -260,5 +260,33 @@ half-perimeter of their pins: of 2,214 clock nets, 154 span more than 60 um.
 Some are leaves, such as ``clknet_leaf_13_u_ingress.capture_clk`` (26 sinks
 over 175 um), and others the tree's upper levels (``clknet_3_3_1_clk_regs``,
 180 um). The tree builder's sink clustering left these leaves wide, since the
-flops behind one clock gate lie along the spine. Tighter clustering and
-buffer spacing for the top's tree are the next step; they have not been run.
+flops behind one clock gate lie along the spine.
+
+A trial (top-cts-3, a scratch checkout of commit dd0cb56) rebuilt the tree
+from top-pass3's placement with ``-sink_clustering_size 12
+-sink_clustering_max_diameter 25 -distance_between_buffers 60`` and routed it
+globally. It did not help:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-pass3
+     - top-cts-3
+   * - Clock nets, and those over 60 um
+     - 2,214, 154
+     - 1,714, 154
+   * - Widest clock nets (um)
+     - 180.3 (upper level), 174.7 (a leaf)
+     - 191.0 (upper level), 184.1 (``clknet_leaf_10_clk``)
+   * - Global-route overflow
+     - 1,548
+     - 1,439
+   * - Setup at SS / hold at FF on global-route parasitics (ps)
+     - -714.5 / -425.4
+     - -744.4 / -441.5
+
+The wide nets that remain are the tree's upper levels, the feeds that
+``cts_top.tcl`` adds, and the leaf that reaches the east strip, so the next
+pass needs the top's tree itself changed (where its gated groups' flops and
+gates stand, and buffers along its long branches), not the clustering.
