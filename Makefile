@@ -6,7 +6,8 @@ FLOW     := $(MAKE) --no-print-directory -f flow/flow.mk THREADS=$(THREADS)
 SIGNOFF  := signoff run
 CI_OUT   := build/signoff-ci
 
-.PHONY: ci function early flow-ci floorplan-check scan-shift reset-xcheck model synth place layout views signoff clean
+.PHONY: ci function early flow-ci floorplan-check scan-shift reset-xcheck model synth place layout views signoff clean \
+	layout-l2s_bank layout-l2s_tag layout-brant_l2s signoff-l2s_bank signoff-l2s_tag signoff-brant_l2s
 
 # Continuous integration
 ci: function flow-ci early floorplan-check scan-shift reset-xcheck
@@ -58,23 +59,32 @@ place:
 	$(FLOW) LEVEL=brant_l2s place
 
 # Every level to GDS, the partitions first, with their views from the final layout
-layout:
-	$(FLOW) LEVEL=l2s_bank gds abstract
-	$(FLOW) LEVEL=l2s_tag gds abstract
+# The partitions build side by side under make -j.
+layout: layout-brant_l2s
+
+layout-l2s_bank layout-l2s_tag: layout-%:
+	$(FLOW) LEVEL=$* gds abstract
+
+layout-brant_l2s: layout-l2s_bank layout-l2s_tag
 	$(FLOW) LEVEL=brant_l2s gds
 
 # Hand-off views of every level from its final layout, under build/views
 views:
 	$(MAKE) --no-print-directory -f flow/views.mk THREADS=$(THREADS)
 
-# Sign-off of every level, the partitions first, then our own checks of the slice. Every step runs, and the target
-# fails at the end if any did.
-signoff: layout
+# Sign-off of every level, each partition as soon as its layout is built and the top after both, since the top's
+# levels check reads their runs. Every step runs, and the target fails at the end if any did.
+signoff-l2s_bank signoff-l2s_tag: signoff-%: layout-%
+	@mkdir -p build/signoff
+	@$(SIGNOFF) signoff/$*.toml -j $(THREADS) --out build/signoff/$*; echo $$? > build/signoff/$*.status
+
+signoff-brant_l2s: layout-brant_l2s signoff-l2s_bank signoff-l2s_tag
+	@$(SIGNOFF) signoff/brant_l2s.toml -j $(THREADS) --out build/signoff/brant_l2s; echo $$? > build/signoff/brant_l2s.status
+
+signoff: signoff-brant_l2s
 	@status=0; \
 	for level in $(LEVELS); do \
-		$(SIGNOFF) signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
-	done; \
-	for level in $(LEVELS); do \
+		test "$$(cat build/signoff/$$level.status)" = 0 || { echo "$$level: sign-off did not pass"; status=1; }; \
 		tests/scan_shift/run.sh $$level || status=1; \
 	done; \
 	tests/flat_timing/run.sh || status=1; \

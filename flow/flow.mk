@@ -147,7 +147,7 @@ $(B)/final.inputs: $(B)/7_eco.odb FORCE
 $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/final.inputs
 	$(call openroad_stage,final)
 
-# GDS, the partitions' streams included
+# GDS, the partitions' streams included, less the repeated shapes that the merge leaves
 # The KLayout technology is made at run time from the kit's template, with the LEF paths counted from the DEF's
 # folder, and the memories have no layout.
 PARTITION_GDS := $(foreach p,$(PARTITIONS_$(LEVEL)),$(PARTITION_ROOT)/$(p)/final.gds)
@@ -156,7 +156,7 @@ CELL_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L S
 MACRO_LEF      = $(foreach m,$(shell sed -n 's/^set settings(memories) *{\(.*\)}/\1/p' flow/settings/$(LEVEL).tcl),$(PLATFORM_DIR)/lef/$(m).lef) \
 	$(foreach p,$(PARTITIONS_$(LEVEL)),$(PARTITION_ROOT)/$(p)/$(p).lef)
 $(B)/gds.inputs: $(B)/final.def $(PARTITION_GDS) FORCE
-	@$(STAMP) $@ $(B)/final.def $(PARTITION_GDS) $(CELL_GDS)
+	@$(STAMP) $@ $(B)/final.def $(PARTITION_GDS) $(CELL_GDS) flow/scripts/gds_repeats.py
 $(B)/final.gds: $(B)/gds.inputs
 	@echo "$(LEVEL): gds"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -166,6 +166,7 @@ $(B)/final.gds: $(B)/gds.inputs
 		-rd in_files="$(CELL_GDS) $(PARTITION_GDS)" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(B)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(B)/logs/gds.log 2>&1 \
 		|| (tail -20 $(B)/logs/gds.log; exit 1)
+	@klayout -zz -rd gds=$@ -r flow/scripts/gds_repeats.py >> $(B)/logs/gds.log 2>&1 || (tail -20 $(B)/logs/gds.log; exit 1)
 
 # Picture of any stage, e.g. make -f flow/flow.mk LEVEL=brant_l2s image IMAGE_STAGE=3_pdn
 $(B)/%.png: $(B)/%.odb flow/scripts/image.tcl flow/scripts/image.py

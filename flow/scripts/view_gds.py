@@ -41,9 +41,7 @@ if empty:
     errors.append(f"{len(empty)} empty cells, e.g. {empty[:5]}")
 
 # Partitions as their own streams have them
-# Every cell that the partition's stream also holds must carry the same set of shapes and the same instances. The
-# merge reads each stream into cells of the same name, so a standard cell can hold each of its shapes more than
-# once; such repeats are counted and reported, since they leave the geometry as it is.
+# Every cell that the partition's stream also holds must carry the same set of shapes and the same instances
 repeats = 0
 for entry in partitions.split():
     name, path = entry.split("=")
@@ -70,6 +68,8 @@ for entry in partitions.split():
 for cell in layout.each_cell():
     repeats += sum(count - 1 for count in shapes(layout, cell).values())
 print(f"view gds: {top}, {layout.cells()} cells, {repeats} repeated shapes")
+if repeats:
+    errors.append(f"{repeats} shapes repeated within their cells")
 
 for error in errors:
     print(f"view gds: FAIL {error}")
