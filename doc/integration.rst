@@ -454,11 +454,12 @@ netlist, SPEF, constraints of both modes, and reports of its clock arrival
 and its pins, from which the tables above are taken. The partitions add
 their abstracts and Liberty at SS, TT and FF. The memories are the kit's
 abstracts and have no layout, so the streams leave their cells empty, and
-chip DRC and LVS see them as black boxes. The slice's stream holds some
-standard cells' shapes more than once (26,639 repeated shapes in views-1),
-because the merge reads the kit's cells and both partitions' copies of them
-into one cell each. The geometry is the same, but a deck that counts shapes
-will see the repeats.
+chip DRC and LVS see them as black boxes. The flow's merge reads the kit's
+cells and both partitions' copies of them into one cell each, which left
+26,639 standard-cell shapes repeated in the slice's stream of views-1. The
+GDS step now drops exact repeats, and the view check rejects a stream that
+still holds one (gds-repeats-1, on top-pass4's stream: 26,639 dropped, none
+left).
 
 Estimates
 ---------

@@ -624,6 +624,15 @@ an estimate.
      - not run
      - not run
      - not run
+   * - gds-repeats-1
+     - ``brant_l2s``
+     - top-pass4's stream through the GDS step's repeat drop (runs/sixth_pass_hand_off.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,639 repeated shapes dropped, none left; the view check passes on the result and fails on the original
+     - n/a
 
 Records:
 
@@ -659,3 +668,5 @@ Records:
 * `Fifth pass, the partitions <fifth_pass_partitions.rst>`_: the partitions
   inside their die goals, their clock and scan changes, bank-pass5 and
   tag-pass5, and their sign-off (bank-signoff-7, tag-signoff-8).
+* `Sixth pass, hand-off <sixth_pass_hand_off.rst>`_: the slice's stream
+  without repeated shapes (gds-repeats-1) and the release target's order.
