@@ -118,7 +118,9 @@ of the bank's netlist (`tests/scan_shift`) and the four-state reset simulation
 
 `make layout` takes every level to GDS, the partitions first with their views
 for the top, and `make signoff` then runs `signoff run` on each level and our
-own checks: scan shift through every chain of each level's final netlist,
+own checks. With `make -j3 signoff THREADS=5` the two partitions build side by
+side, each is signed off as soon as its layout stands, and the top follows.
+Our own checks are scan shift through every chain of each level's final netlist,
 flat timing of the slice at SS, TT and FF in both modes (`tests/flat_timing`),
 the final-layout targets (`tests/layout_targets`: utilization, SLVT share,
 channels, outline) and the reset simulation. Each of our own checks has a bad
