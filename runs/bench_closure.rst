@@ -264,5 +264,22 @@ We also ran all 12 runs on each scratch copy. In each, the run named in the
 table is the only one that fails, and the other 11 pass.
 
 The scratch copies were not put through the mutant check or gate-level
-simulation, and the bench change has not yet been through the gate-level
-check.
+simulation.
+
+mg-1: the bench with the three checks, through mutants and gate simulation
+--------------------------------------------------------------------------
+
+``signoff run signoff/brant_l2s.toml --only mutants,gatesim -j 4`` on the
+bench of commit b4bf97d, with top-pass4's synthesized and final netlists:
+
+.. code-block:: text
+
+    PASS  gatesim      24 of 24 items passed, 828 s
+    PASS  mutants      2 of 2 items passed, 1071 s
+            note: survivor 24 (all): rtl/top/l2s_req_station.v:96: u_req_station.row_q[5] inverted
+
+Mutants are 29 of 30 over all modules and 20 of 20 in the control logic, as in
+mutants-5. The one survivor is still S1's row bit 5, which remaps every bank
+command alike. All twelve runs pass on both netlists from each of the four
+start states. The netlists are top-pass4's, so this gate simulation does not
+cover the fifth pass's layouts.

@@ -633,6 +633,15 @@ an estimate.
      - n/a
      - 26,639 repeated shapes dropped, none left; the view check passes on the result and fails on the original
      - n/a
+   * - mg-1
+     - ``brant_l2s``
+     - bench of b4bf97d through sign-off's mutants and gatesim (runs/bench_closure.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - gatesim 24 of 24 on top-pass4's netlists; mutants 29 of 30, control 20 of 20
+     - n/a
 
 Records:
 
