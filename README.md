@@ -68,8 +68,8 @@ bank's final layout is its routed database.
 | One-bank stream of loads and full-sector stores (design review row 26) | no target of its own; listed as an open review finding | 1,000 requests took 1,247 cycles with a quarter stores and 1,382 with half, longest load 29 cycles; open, no fix yet | bench-6, `+test=review` |
 | Bench runs | all pass | 12 runs, all pass (15 of 15 items) | bench-8 on the slice, bench-bank-5, bench-tag-5; 11 runs in bank-signoff-4, tag-signoff-5, top-signoff-2 |
 | Coverage | 90% of lines and branches | 99.72% lines, 99.20% branches on the slice; passes on the bank and the tag | bench-6; bank-signoff-4, tag-signoff-5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (top-signoff-3: 26, 19); passes on the bank and the tag | mutants-5; bank-signoff-4, tag-signoff-5 |
-| Gate-level simulation | passes | bank, tag and slice 22 of 22 | bank-signoff-4, tag-signoff-5, top-signoff-2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (top-signoff-3: 26, 19); passes on the bank and the tag | mutants-5, mg-1; bank-signoff-4, tag-signoff-5 |
+| Gate-level simulation | passes | bank and tag 22 of 22, slice 24 of 24 (top-pass4's netlists) | bank-signoff-4, tag-signoff-5, mg-1 |
 | Setup at every corner and mode | no negative slack | bank -260.8 ps, tag passes, top -799.9 ps at SS `func` | bank-signoff-7, tag-signoff-8, top-signoff-2 |
 | Hold at every corner and mode | no negative slack | bank -81.4 ps at FF (840 endpoints); tag -22.5 ps at SS (scan_in to 6 to 8 chain heads); top -465.7 ps at SS, -422.9 ps at FF (8,416 endpoints) | bank-signoff-7, tag-signoff-8, top-signoff-2 |
 | Clock slew | at most 60 ps (sign-off) | bank 235 ps on 624 pins at TT; tag passes; top 232 ps on 19 pins | bank-signoff-7, tag-signoff-8, top-signoff-2 |
