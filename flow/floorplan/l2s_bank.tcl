@@ -33,10 +33,15 @@ set macro_y     [expr {2.16 * round(($margin + $strip) / 2.16)}]
 set core_height [expr {0.27 * ceil(($macro_y - $margin + $data_height) / 0.27 - 1e-6)}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
-puts [format "bank: cells %.0f um2, strip %.2f um, die %.2f x %.2f um" $cell_area [expr {$macro_y - $margin}] $die_width $die_height]
+# The rows start settings(pin_edge_rows) rows above the usual margin along the pin edge. The grid's M5 straps end at
+# the rows, and a pin under a strap reaches a free track on M4 in the band between (bank-pass5 had its straps 0.07 um
+# above the pins' ends, and 113 router markers there).
+set pin_band    [expr {0.27 * $settings(pin_edge_rows)}]
+puts [format "bank: cells %.0f um2, strip %.2f um, die %.2f x %.2f um" $cell_area [expr {$macro_y - $margin - $pin_band}] \
+    $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    -core_area [list $margin [expr {$margin + $pin_band}] [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Macros

@@ -178,7 +178,8 @@ if {[llength $memory_pins]} {
     estimate_parasitics -placement
     set target [expr {[mean_clock_arrival clk SS] - $settings(memory_clock_lead)}]
     # A tap's own buffer (below) adds some 25 ps at SS
-    set tap_delay 25.0
+    set tap_buffer [expr {[info exists settings(memory_tap_buffer)] && $settings(memory_tap_buffer)}]
+    set tap_delay [expr {$tap_buffer ? 25.0 : 0.0}]
     set timed {}
     foreach tap $taps {
         lappend timed [list {*}$tap [pin_arrival [lindex $tap 3]]]
@@ -211,11 +212,19 @@ if {[llength $memory_pins]} {
             $pin disconnect
             $pin connect $chosen
         }
-        estimate_parasitics -placement
         # The tree's net takes one pin beside its driver. Without this buffer its wire ran on to the channel's mouth,
         # and in tag-pass5's first route the latest register came 80 ps after its tree's estimate, behind such a net.
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $load] -buffer_name clkbuf_memory_tap \
-            -net_name clknet_memory_tap -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]]
+        # In the tag no tap is early enough for the buffer's own delay, so its register files came 12 to 20 ps later
+        # than without it, and the hold buffers on their read address then cost setup. The tag goes without
+        # (settings(memory_tap_buffer)).
+        if {$tap_buffer} {
+            estimate_parasitics -placement
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $load] -buffer_name clkbuf_memory_tap \
+                -net_name clknet_memory_tap -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]]
+            estimate_parasitics -placement
+        }
+    }
+    if {!$tap_buffer} {
         estimate_parasitics -placement
     }
 

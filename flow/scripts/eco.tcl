@@ -49,24 +49,23 @@ global_route -start_incremental
 # the routed bank (bank-signoff-3). New nets have no extracted values and are estimated (EST-0027).
 repair_design
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin 5
-# Paths from the input ports read 10 to 20 ps better with both corners in one session than in sign-off's session
-# of one corner (tag-pass5's first ECO), so a level may repair them against a lower minimum input delay
-# (settings(eco_hold_margin)). As a margin on every path, 20 ps took 2,623 cells in the tag. The constraints are
-# read again after the repair.
-if {[info exists settings(eco_hold_margin)]} {
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$settings(eco_hold_margin)}] [all_inputs -no_clocks]
-}
+# Port paths are repaired against the constraints as they stand. In tag-pass5's second build they were repaired
+# against a minimum input delay 20 ps lower, and with its register files clocked later by the tap buffers (cts.tcl),
+# the read address took hold buffers that left its setup at -99.4 ps.
 repair_timing -hold -hold_margin 4 -max_buffer_percent 20
-if {[info exists settings(eco_hold_margin)]} {
-    read_constraints func
-}
+# Hold buffers on long nets broke the slew limit (tag-signoff-8: five at 0.384 ns), so slew is repaired once more.
+# That sizes some hold buffers up, which took 13 ps of hold from a register file's write mask in tag-pass6's first
+# ECO, so hold is repaired again after it.
+repair_design
+repair_timing -hold -hold_margin 4 -max_buffer_percent 20
 
 # Hold at the chains' first flops
 # Repair stops short (RSZ-0064) on the SI pins that the scan_in ports drive through their input buffers, whose
 # budget counts from the registers' mean arrival (tag-pass5: -27.5 ps at FF on six of them). With both corners in
-# one session these slacks read 10 ps and more better than sign-off's, so every chain's first SI gets delay cells
-# of its own, as many as its setup slack can pay for: an HB4xp67 adds some 30 ps at FF and 52 ps at SS, an
-# HB2xp67 15 and 27 ps.
+# one session these slacks read 10 ps and more better than sign-off's, so every chain's first SI gets an HB4xp67 of
+# its own where its setup slack can pay for it. That adds some 30 ps at FF and 52 ps at SS, which covers the 19 and
+# 23 ps that tag-signoff-8 missed by. A second cell (HB2xp67, 27 ps at SS) left scan_in[2] 2.9 ps short of setup at
+# SS in tag-pass6's first ECO.
 set mended 0
 foreach bterm [$block getBTerms] {
     if {![string match {scan_in\[*} [$bterm getName]]} {
@@ -94,7 +93,7 @@ foreach bterm [$block getBTerms] {
     }
     set pin [get_pins [[$load getInst] getName]/SI]
     set setup [get_property $pin slack_max]
-    set cells [expr {$setup > 100.0 ? {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L} : $setup > 70.0 ? {HB4xp67_ASAP7_75t_L} : {}}]
+    set cells [expr {$setup > 70.0 ? {HB4xp67_ASAP7_75t_L} : {}}]
     lassign [$load getAvgXY] - x y
     foreach cell $cells {
         insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend -net_name hold_mend_net \
@@ -117,10 +116,12 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets of changed cells, and of the cells beside them in their row, which can lose their pin access, lose their
-# wires and are routed again. A neighbour's clock net keeps its wires. Routed again, a leaf of the input registers
-# grew from 39.5 to 182 um in bank-signoff-4, which cost hold and port register skew. A clock pin that does lose
-# its access is handled by the retry after the route.
+# Signal wires
+# Every signal net loses its wires and is routed again from its guides, the changed nets' guides being new. This
+# router routes the whole block again in its first iteration either way. With the wires of only the changed cells'
+# nets taken off (2,592 nets), the route of bank-pass5's ECO still had 30,180 markers after that iteration and
+# 12,324 after the third, where the block's own route from its guides had 5,146. Clock nets keep their wires unless a
+# changed cell sits on them: routed again, a leaf of the input registers grew from 39.5 to 182 um in bank-signoff-4.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -129,23 +130,16 @@ foreach inst [$block getInsts] {
     }
 }
 set touched {}
-set rows [dict create]
-foreach inst [$block getInsts] {
-    dict lappend rows [[$inst getBBox] yMin] $inst
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set touched [$net getName] $net
+    }
 }
-set reach 1000
 foreach inst $changed {
-    set box [$inst getBBox]
-    foreach other [dict get $rows [$box yMin]] {
-        set near [$other getBBox]
-        if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach} {
-            set kept [expr {$other eq $inst ? {POWER GROUND} : {POWER GROUND CLOCK}}]
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni $kept} {
-                    dict set touched [$net getName] $net
-                }
-            }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            dict set touched [$net getName] $net
         }
     }
 }
@@ -161,13 +155,14 @@ foreach inst [$block getInsts] {
         incr added
     }
 }
-note "eco: $added cells added, [dict size $touched] nets rerouted"
+note "eco: $added cells added, [llength $changed] cells changed, [dict size $touched] nets routed again"
 global_route -end_incremental
 place_fill
 global_connect
 check_placement -verbose
-# The router can stop on a pin that has lost its access points (DRT-1231), here on untouched nets beside new
-# buffers. That net loses its wires too and the route is run again.
+# The router can stop on a pin that has lost its access points (DRT-1231), on a net that kept its wires beside new
+# buffers. Those nets lose their wires too and the route is run again.
+set seen 0
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $build/reports/7_eco_drc.rpt -or_seed 1 -verbose 1 \
             -droute_end_iter $::env(ROUTE_ITERATIONS)} message]} {
@@ -176,15 +171,17 @@ for {set attempt 1} {1} {incr attempt} {
     set handle [open $build/logs/eco.log]
     set log [read $handle]
     close $handle
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    set pins [lrange [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] $seen end]
+    set seen [expr {$seen + [llength $pins]}]
     if {$attempt > 5 || ![llength $pins]} {
         error $message
     }
-    set pin [lindex $pins end]
-    set net [[$block findITerm $pin] getNet]
-    note "eco: $pin has no access point, [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach {- pin} $pins {
+        set net [[$block findITerm $pin] getNet]
+        note "eco: $pin has no access point, [$net getName] is routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 write_db $build/7_eco.odb

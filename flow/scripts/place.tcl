@@ -90,6 +90,68 @@ proc channel_nets {} {
     return $nets
 }
 
+# Drivers of the spared nets
+# Nothing repeats a spared net, and the route ran such nets 5 to 7 times their estimate in bank-pass5: a read gate's
+# output down its channel (AO22x1) from 10.8 to 53 fF, a strip inverter's net to a channel buffer from 8.0 to 59.5 fF,
+# which left 1.2 ns of slew and setup at -260.8 ps. So a driver of such a net is sized for the route's length rather
+# than the estimate's: one step up from 20 um of the pins' span, two from 50 um, and a channel buffer of more than
+# 32 loads is a BUFx12f.
+proc stronger_master {master length loads} {
+    if {![regexp {^([A-Z0-9]+)x(p?[0-9]+f?)_(ASAP7_75t_[RL])$} $master - function drive flavour]} {
+        return ""
+    }
+    set steps {
+        AO22 {2 2}
+        INV  {3 4}
+        BUF  {4 4}
+        SDFH {2 3}
+    }
+    if {$function eq "BUF" && $loads > 32} {
+        set wanted 12f
+    } elseif {[dict exists $steps $function] && $length >= 20.0} {
+        set wanted [lindex [dict get $steps $function] [expr {$length >= 50.0}]]
+    } else {
+        return ""
+    }
+    set strength [expr {[string match p* $drive] ? 0.5 : [string trimright $drive f]}]
+    if {[string trimright $wanted f] <= $strength} {
+        return ""
+    }
+    return ${function}x${wanted}_$flavour
+}
+
+proc size_spared_drivers {nets} {
+    set sized 0
+    foreach net $nets {
+        set driver ""
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] - x y
+            lappend xs $x
+            lappend ys $y
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]} {
+            continue
+        }
+        set length [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set name [stronger_master [[$driver getMaster] getName] $length [expr {[llength $xs] - 1}]]
+        if {$name eq ""} {
+            continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster $name]
+        if {[$driver getPlacementStatus] eq "LOCKED"} {
+            $driver setPlacementStatus PLACED
+        }
+        incr sized
+    }
+    puts "place: $sized drivers of spared nets sized up"
+}
+
 proc repair_long_nets {} {
     global settings
     if {![info exists settings(max_wire_length)]} {
@@ -108,6 +170,7 @@ proc repair_long_nets {} {
             $net setDoNotTouch 0
         }
         puts "place: [llength $spared] channel nets spared from the wire-length limit"
+        size_spared_drivers $spared
     }
 }
 

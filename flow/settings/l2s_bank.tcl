@@ -14,6 +14,7 @@ set settings(keepout_y)       0.54
 # Final cell area over the synthesized area with scan flops, 5,240 / 4,398 um2 in bank-signoff-4
 set settings(growth)          1.19
 set settings(pin_layer)       M5
+set settings(pin_edge_rows)   2
 
 # Power
 set settings(supply_top_layer) M5
@@ -24,11 +25,12 @@ set settings(supply_top_layer) M5
 set settings(clock_buffers)      {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set settings(clock_tree_options) {-sink_clustering_max_diameter 20 -sink_clustering_size 30}
 set settings(memory_clock_lead)  40
+set settings(memory_tap_buffer)  1
 
 # Placement and routing
 set settings(port_reach)      20.0
 set settings(mouth_width)     16.0
-set settings(density)         0.70
+set settings(density)         0.75
 set settings(global_place_options) {}
 set settings(max_wire_length) 40
 set settings(route_top_layer) M5

@@ -31,6 +31,3 @@ set settings(port_reach)      20.0
 set settings(density)         0.65
 set settings(global_place_options) {}
 set settings(route_top_layer) M6
-
-# Timing repair on the routed database
-set settings(eco_hold_margin)    20
