@@ -63,9 +63,9 @@ repair_timing -hold -hold_margin 4 -max_buffer_percent 20
 # Repair stops short (RSZ-0064) on the SI pins that the scan_in ports drive through their input buffers, whose
 # budget counts from the registers' mean arrival (tag-pass5: -27.5 ps at FF on six of them). With both corners in
 # one session these slacks read 10 ps and more better than sign-off's, so every chain's first SI gets an HB4xp67 of
-# its own where its setup slack can pay for it. That adds some 30 ps at FF and 52 ps at SS, which covers the 19 and
-# 23 ps that tag-signoff-8 missed by. A second cell (HB2xp67, 27 ps at SS) left scan_in[2] 2.9 ps short of setup at
-# SS in tag-pass6's first ECO.
+# its own where its setup slack can pay for it. That adds some 30 ps at FF, which covers the 19 ps that tag-signoff-8
+# missed by. At SS it took 84 ps in front of scan_in[2]'s first flop, and left that path 2.8 ps short of setup in
+# tag-pass6's first ECO, so a cell that leaves less than 25 ps of setup is swapped for a smaller one.
 set mended 0
 foreach bterm [$block getBTerms] {
     if {![string match {scan_in\[*} [$bterm getName]]} {
@@ -93,13 +93,25 @@ foreach bterm [$block getBTerms] {
     }
     set pin [get_pins [[$load getInst] getName]/SI]
     set setup [get_property $pin slack_max]
-    set cells [expr {$setup > 70.0 ? {HB4xp67_ASAP7_75t_L} : {}}]
-    lassign [$load getAvgXY] - x y
-    foreach cell $cells {
-        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend -net_name hold_mend_net \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        incr mended
+    if {$setup <= 70.0} {
+        continue
     }
+    lassign [$load getAvgXY] - x y
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_mend -net_name hold_mend_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set cell [$iterm getInst]
+        }
+    }
+    foreach smaller {HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L} {
+        if {[get_property $pin slack_max] >= 25.0} {
+            break
+        }
+        $cell swapMaster [[ord::get_db] findMaster $smaller]
+    }
+    note [format "eco: %s at %s, setup %.1f ps" [[$cell getMaster] getName] [[$load getInst] getName] [get_property $pin slack_max]]
+    incr mended
 }
 note "eco: $mended delay cells at the chains' first SI pins"
 set locked {}
@@ -143,11 +155,6 @@ foreach inst $changed {
         }
     }
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 # Fill is out at this point and was counted before, so new cells are counted by name
 set added 0
 foreach inst [$block getInsts] {
@@ -157,6 +164,13 @@ foreach inst [$block getInsts] {
 }
 note "eco: $added cells added, [llength $changed] cells changed, [dict size $touched] nets routed again"
 global_route -end_incremental
+# The wires go after the incremental global route, which otherwise routed every net again and had not ended after
+# 27 minutes in bank-pass6's first ECO
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 place_fill
 global_connect
 check_placement -verbose
