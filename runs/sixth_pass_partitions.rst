@@ -115,9 +115,10 @@ The overflow left in bank-grt-7b is 440 on M4, 55 on M2, 27 on M5 and 13 on M3.
 It lies in single gcells of the strip crossed by the grid's M5 straps, whose
 M2-M5 via stacks at every rail take M3 and M4 tracks (the congestion report
 gives those gcells 10 to 15 tracks, at x = 43.9, 54.7, 135.7, 146.5 and
-151.6 um, every one a strap's position), and at the check
-stack's channel mouth. It was not taken further. bank-pass6's detailed route ended with 22 markers, none at the south edge, all at
-the macro edges of quarter 2's channels.
+151.6 um, every one a strap's position), and at the check stack's channel
+mouth. It was not taken further. bank-pass6's detailed route ended with 22
+markers, none at the south edge, at the macro edges in quarter 2's channels
+and the check stack's.
 
 The bank's utilization is 50.3% after the tree (5,033 um2 of cells over
 22,643 um2 of core less 12,640 um2 of macros) and 51.1% on the final layout
