@@ -17,6 +17,9 @@ CLOCK_PERIOD  := 943
 # minutes)
 GRT_ITERATIONS_brant_l2s   := 20
 ROUTE_ITERATIONS_brant_l2s := 40
+# The bank's route and ECO leave 22 and 13 markers after 15 iterations (bank-pass6); at 64 the route kept 185 after
+# 17 iterations and an hour (bank-pass5)
+ROUTE_ITERATIONS_l2s_bank  := 15
 GRT_ITERATIONS   := $(or $(GRT_ITERATIONS_$(LEVEL)),50)
 ROUTE_ITERATIONS := $(or $(ROUTE_ITERATIONS_$(LEVEL)),64)
 
