@@ -642,6 +642,15 @@ an estimate.
      - n/a
      - gatesim 24 of 24 on top-pass4's netlists; mutants 29 of 30, control 20 of 20
      - n/a
+   * - gds-repeats-2
+     - ``l2s_bank``, ``l2s_tag``
+     - bank-pass6's and tag-pass6's streams through the GDS step (runs/sixth_pass_hand_off.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 243 and 194 repeated shapes dropped
+     - n/a
 
 Records:
 

@@ -33,8 +33,11 @@ and on the stream as the flow left it, which the check must reject:
     view gds: brant_l2s, 203 cells, 26639 repeated shapes
     view gds: FAIL 26639 shapes repeated within their cells
 
-No sign-off run has yet read a stream made this way. The partitions' own
-streams hold no repeats, since each merges only the kit's cells.
+The partitions' streams hold a few repeats of their own (gds-repeats-2): 243
+in bank-pass6's and 194 in tag-pass6's. About half lie in the partition's own
+cell on M2 to M4, where the routed wires hold the same segment twice, and the
+rest in the kit's cells, some of which draw a shape twice on one layer
+(``AO21x1`` on layer 18/0, for example). The same step drops them.
 
 The release target
 ------------------
