@@ -5,8 +5,14 @@ source flow/scripts/clock_report.tcl
 read_db $build/5_grt.odb
 read_libraries {SS FF}
 set ::clock_tree_built 1
-read_constraints func
 set_wire_parasitics
+
+# Parasitics ahead of the constraints, as in sign-off
+# The port delays count from the register nearest the mean arrival when the constraints are read. Read before the
+# parasitics, that was a register 190 ps after the mean on the routed clock (top-grt-6a). The parasitics are
+# estimated again after the constraints, because a load set after them is not seen until they are.
+estimate_parasitics -global_routing
+read_constraints func
 estimate_parasitics -global_routing
 
 set report $build/reports/5_grt.rpt
