@@ -25,6 +25,18 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 # corner is looked for again after each repair.
 set block [ord::get_db_block]
 set tag [$block findInst u_tag]
+
+# The gated clocks are still signal nets here, and a corner buffer on one put the memory port's stage registers
+# 140 ps behind the rest of the tree (top-grt-6a), so nets into clock pins are left to the tree.
+proc clock_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc buffer_at_tag_corner {tag} {
     set block [ord::get_db_block]
     set box [$tag getBBox]
@@ -32,7 +44,7 @@ proc buffer_at_tag_corner {tag} {
     set corner_y [expr {[ord::dbu_to_microns [$box yMin]] - 2.0}]
     set cornered 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL"} {
+        if {[$net getSigType] ne "SIGNAL" || [clock_load $net]} {
             continue
         }
         set driver ""
@@ -42,12 +54,13 @@ proc buffer_at_tag_corner {tag} {
                 set driver $iterm
             } elseif {[$iterm isInputSignal]} {
                 lassign [$iterm getAvgXY] - x y
-                if {$x < [$box xMin] && $y > [$box yMin]} {
+                if {$x < [$box xMin] && $y > [$box yMin] + 2000} {
                     lappend loads [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
                 }
             }
         }
-        if {$driver eq "" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]} {
+        if {$driver eq "" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]
+            || [string match corner* [[$driver getInst] getName]]} {
             continue
         }
         lassign [$driver getAvgXY] - x y
@@ -58,6 +71,53 @@ proc buffer_at_tag_corner {tag} {
         }
     }
     puts "place: $cornered nets buffered at the tag's south-west corner"
+    return $cornered
+}
+
+# A net with pins west and east of the tag and none below its south edge can only cross it, whichever side drives
+# it. The pins on the far side from the driver get a buffer at the corner, as above.
+proc buffer_across_tag {tag} {
+    set block [ord::get_db_block]
+    set box [$tag getBBox]
+    set below [expr {[$box yMin] + [ord::microns_to_dbu 2.0]}]
+    set corner [list [expr {[ord::dbu_to_microns [$box xMin]] - 2.0}] [expr {[ord::dbu_to_microns [$box yMin]] - 2.0}]]
+    set cornered 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [clock_load $net]} {
+            continue
+        }
+        set driver ""
+        set west {}
+        set east {}
+        set low 0
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] - x y
+            if {$y < $below} {
+                set low 1
+                break
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                set driver_x $x
+            } elseif {$x <= [$box xMin]} {
+                lappend west $iterm
+            } elseif {$x >= [$box xMax]} {
+                lappend east $iterm
+            }
+        }
+        if {$low || $driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+            continue
+        }
+        set far [expr {$driver_x <= [$box xMin] ? $east : $west}]
+        if {![llength $far] || ($driver_x > [$box xMin] && $driver_x < [$box xMax])} {
+            continue
+        }
+        set pins [lmap iterm $far {get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location $corner -buffer_name corner \
+            -net_name corner_net
+        incr cornered
+    }
+    return $cornered
 }
 if {$tag ne "NULL"} {
     buffer_at_tag_corner $tag
@@ -129,6 +189,22 @@ foreach round {1 2} {
     }
     repair_timing -setup {*}[expr {[info exists settings(mouth_width)] ? {-skip_buffer_removal} : {}}]
     detailed_placement -max_displacement {100 60}
+}
+
+# Nets across the tag after legal placement
+# Legal placement still moves some loads just west of the tag after the corner has been looked for (two of six
+# nets in top-clk-5i), so nets with pins on both sides and none below the tag are looked for once more, for drivers
+# on either side. The rule above is not run again here: after each legal placement it found 10 to 28 more nets
+# whose drivers already lie below the tag, and their new buffers went unrepaired (top-grt-6c).
+if {[llength $settings(partitions)] && $tag ne "NULL"} {
+    for {set round 0} {$round < 3} {incr round} {
+        set across [buffer_across_tag $tag]
+        puts "place: $across nets across the tag buffered at its corner after legal placement"
+        if {!$across} {
+            break
+        }
+        detailed_placement -max_displacement {100 60}
+    }
 }
 global_connect
 optimize_mirroring
