@@ -123,7 +123,15 @@ foreach name [ports_like scan_in*] {
 place_pin_line [dict get $test_pins tag] bottom M7 [expr {$tag_x + 10.0}] [expr {$tag_x + 40.0}]
 place_pin_line [dict get $test_pins west] bottom M7 [expr {$tag_x + 42.0}] [expr {$west_x - 1.0}]
 place_pin_line [dict get $test_pins east] bottom M7 [expr {$east_x + $bank_width + 0.5}] [expr {$die_width - $margin - 0.5}]
-set test_pins [concat [dict get $test_pins top] rst_n scan_en]
+
+# The top's chains are cut from the scan flops in column order from the west edge, so the first ones lie in the
+# west strip, whose write-back entries and ingress hold about six chains' worth of flops. From the channel their
+# ends were 350 to 440 um away, and the scan ports missed by 54 ps at placement (top-grt-6a). Those chains have
+# their pins at the west end of the south edge, in bit order.
+set own [dict get $test_pins top]
+set west_pins [lrange $own 0 [expr {2 * $settings(west_chains) - 1}]]
+place_pin_line $west_pins bottom M7 1.0 [expr {$tag_x + 8.0}]
+set test_pins [concat [lrange $own [expr {2 * $settings(west_chains)}] end] rst_n scan_en]
 set half [expr {[llength $test_pins] / 2}]
 place_pin_line [concat [lrange $test_pins 0 [expr {$half - 1}]] clk [lrange $test_pins $half end]] bottom M7 \
     [expr {$middle - 15.0}] [expr {$middle + 15.0}]

@@ -16,6 +16,8 @@ set settings(channel)         6.0
 set settings(west_logic)      90.0
 set settings(keepout_x)       0.54
 set settings(keepout_y)       0.54
+# The top's chains that are cut from the west strip's flops, whose pins stand below it
+set settings(west_chains)     6
 
 # Power
 set settings(supply_top_layer) M9
