@@ -385,6 +385,7 @@ tag-pass5.
      - not counted
      - 6,429
      - 66,641
+
 What is open
 ------------
 
