@@ -295,7 +295,9 @@ stages to its tree and ran the global route at 6 threads with the repair in
 ``global_route.tcl``, which was then taken out again. top-grt-6g repaired
 6d's global route in a session of its own and ran this branch's
 ``global_route.tcl`` on the result in a copy of the branch, where the spacing
-rule is created only if the database does not hold it yet.
+rule is created only if the database does not hold it yet. top-grt-6h ran
+this branch's ``global_route.tcl`` on 6d's tree with 50 congestion iterations
+instead of the flow's 20, set in the environment.
 Setup and hold are on global-route parasitics with the constraints read after
 them (top-grt-6a timed again), or at placement where named. Every run used the
 synthesized netlist of the main build and the views of bank-pass5 and
@@ -385,6 +387,15 @@ tag-pass5.
      - not counted
      - 6,429
      - 66,641
+   * - top-grt-6h
+     - 6d's tree, 50 congestion iterations
+     - global route
+     - -483.9 (-32,716)
+     - -4.2
+     - 0
+     - not counted
+     - 6,429
+     - 66,615
 
 What is open
 ------------
@@ -395,11 +406,11 @@ branch's scripts before the time set for it. The top's layout figures are
 still top-pass4's, and the rows of ``signoff/pending`` are unchanged.
 
 - Overflow. This branch's placement (top-grt-6d) overflows by 165 at the
-  channel's mouth, main's (top-grt-6a) by none. The spine's cut at the channel
-  is at its capacity, and the router's 20 congestion iterations, the cap that
-  the flow sets for the top, did not clear a one-track excess in two gcell
-  columns. Each of those iterations now takes some 20 s (the whole route 12 to
-  14 minutes), so the cap could rise; it was not changed here.
+  channel's mouth after the 20 congestion iterations that the flow allows the
+  top, main's (top-grt-6a) by none. With 50 iterations (top-grt-6h) the same
+  placement routed with no overflow in 46 minutes, but the detours took setup
+  to -483.9 ps (TNS -32,716) and the pins over the slew limit to 156. The
+  spine's cut at the channel is at its capacity, and the cap was not changed.
 - Setup at SS is -298.3 ps on top-grt-6d's global route, almost all of it on
   the response output registers and the memory port's stage registers. Repair
   on global-route parasitics reaches -77.1 ps before the nets are routed
@@ -409,8 +420,9 @@ still top-pass4's, and the rows of ``signoff/pending`` are unchanged.
 - The response output registers stand beside their pins in the east strip,
   176 um from the last mux, and the select state that drives the mux sits in
   the middle of the spine. No placement change here shortened that path.
-- The port registers of top-grt-6d reach 45.6 ps before the mean at SS,
-  against the sign-off's 47.15 ps, on our own approximation of its set.
+- The port registers of top-grt-6d reach 45.6 ps before the mean at SS, and
+  those of top-grt-6g 48.4 ps, against the sign-off's 47.15 ps, on our own
+  approximation of its set.
 - 26 and 27 pins exceed the slew limit on the global routes of top-grt-6a and
   -6d.
 - The corner rule after legal placement found no net in top-grt-6c and -6d,
