@@ -651,6 +651,114 @@ an estimate.
      - n/a
      - 243 and 194 repeated shapes dropped
      - n/a
+   * - bank-grt-7a
+     - ``l2s_bank``
+     - global route; rows raised off the pin edge, density 0.70 (runs/sixth_pass_partitions.rst)
+     - -624.8
+     - -281,423
+     - -693.0 at FF
+     - 24,892
+     - not run
+     - 20,037 / not recorded
+   * - bank-grt-7b
+     - ``l2s_bank``
+     - global route; as 7a at density 0.75, channel-net drivers sized
+     - -119.7
+     - -1,339
+     - -78.2 at FF
+     - 519
+     - not run
+     - 20,037 / not recorded
+   * - bank-eco-7a
+     - ``l2s_bank``
+     - the fifth pass's ECO on a copy of bank-pass5's route, stopped in its route
+     - not measured
+     - not measured
+     - not measured
+     - n/a
+     - 30,180, 13,921, 12,324 router markers after iterations 1 to 3
+     - n/a
+   * - bank-pass6
+     - ``l2s_bank``
+     - views (7b carried on; route and ECO at 15 iterations)
+     - -20.4
+     - -188.4
+     - -17.9 at FF
+     - 519
+     - 22 router markers after the route, 13 after the ECO
+     - 20,037 / 28,471
+   * - tag-eco-7a to -7c
+     - ``l2s_tag``
+     - earlier ECO scripts on tag-pass6's route
+     - -2.9, -2.8, +6.8
+     - n/a
+     - -12.7, -7.7, -6.5 at FF
+     - 0
+     - 0
+     - n/a
+   * - tag-pass6
+     - ``l2s_tag``
+     - views, floorplan to final with the committed scripts
+     - +6.0
+     - 0
+     - -7.0 at FF
+     - 0
+     - 0
+     - 14,805 / 20,161
+   * - bank-signoff-8
+     - ``l2s_bank``
+     - sign-off of bank-pass6: FAIL, 21 passed (drc's stale row, electrical without a row, record), open routing, lvs, slack, clocks
+     - -20.5
+     - -189.4
+     - -17.9 at FF (174 endpoints)
+     - n/a
+     - 14 router markers, 3 LVS shorts, deck passes (48 of 240 windows)
+     - 20,065 / 28,471
+   * - tag-signoff-9
+     - ``l2s_tag``
+     - sign-off of tag-pass6: OPEN, 27 passed, open slack
+     - passes
+     - 0
+     - -7.3 at FF (3 endpoints)
+     - n/a
+     - clean
+     - 14,900 / 20,161
+   * - layout-targets-4
+     - all
+     - bank-pass6, tag-pass6, top-pass4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - utilization bank 51.1%, tag 54.0%; SLVT bank 1.4%, tag 1.6%, top 1.4%, slice 1.4%; all pass
+     - n/a
+   * - bank-signoff-9
+     - ``l2s_bank``
+     - whole sign-off of bank-pass6 as this commit's scripts build it, stream without repeats: OPEN, 23 passed, open routing, lvs, slack, clocks, electrical
+     - -20.5
+     - -189.4
+     - -17.9 at FF
+     - n/a
+     - 14 router markers, 3 LVS shorts, deck passes
+     - 20,065 / 28,471
+   * - tag-signoff-10
+     - ``l2s_tag``
+     - whole sign-off of tag-pass6 likewise: OPEN, 27 passed, open slack
+     - passes
+     - 0
+     - -7.3 at FF
+     - n/a
+     - clean
+     - 14,900 / 20,161
+   * - scan-bank-6, scan-tag-6
+     - ``l2s_bank``, ``l2s_tag``
+     - our scan shift on bank-pass6's and tag-pass6's final netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pass: 8 chains, 8,580 flops; 6 chains, 3,721 flops
+     - n/a
 
 Records:
 
@@ -686,5 +794,12 @@ Records:
 * `Fifth pass, the partitions <fifth_pass_partitions.rst>`_: the partitions
   inside their die goals, their clock and scan changes, bank-pass5 and
   tag-pass5, and their sign-off (bank-signoff-7, tag-signoff-8).
+* `Sixth pass, the partitions <sixth_pass_partitions.rst>`_: the bank's pin
+  edge, its channel-net drivers and its ECO, the tag's tap buffers taken out,
+  bank-pass6 and tag-pass6 and their sign-off (bank-signoff-8 and -9,
+  tag-signoff-9 and -10).
+* `Sixth pass, the top <sixth_pass_top.rst>`_: the top on the fifth pass's
+  partition views at global route (top-grt-6a to -6h), and on the sixth
+  pass's (top-grt-6i).
 * `Sixth pass, hand-off <sixth_pass_hand_off.rst>`_: the slice's stream
   without repeated shapes (gds-repeats-1) and the release target's order.

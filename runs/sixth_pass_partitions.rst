@@ -348,6 +348,25 @@ and electrical checks were run again with them and with ``--record``
 bank's setup and hold figures in ``runs/signoff.csv``. The fifth pass's
 ``l2s_bank:drc`` row is gone, and ``l2s_tag:electrical`` with it.
 
+Whole runs from the committed scripts
+-------------------------------------
+
+Each stage's inputs were stamped again with the merged scripts, on copies of
+bank-pass6's and tag-pass6's builds, with the flow's commands replaced by ones
+that fail. Every stage through ``final`` matched, so this commit's scripts
+give these layouts; only the GDS step ran again, since it now drops repeated
+shapes (gds-repeats-2). The whole sign-off then ran on those streams:
+
+.. code-block:: text
+
+    SIGNOFF OPEN l2s_bank (not signed off): 23 passed; open: routing, lvs, slack, clocks, electrical     (bank-signoff-9)
+    SIGNOFF OPEN l2s_tag (not signed off): 27 passed; open: slack                                        (tag-signoff-10)
+
+Their figures are bank-signoff-8's and tag-signoff-9's, and the bank's record
+check passes on the renewed figures. Our own scan shift passes through the
+bank's 8 chains (8,580 flops, scan-bank-6) and the tag's 6 chains (3,721
+flops, scan-tag-6) of these final netlists.
+
 Cells by kind and the views' clock-tree paths
 ---------------------------------------------
 
@@ -475,5 +494,5 @@ What failed or went unchecked
 - DRC ran on 48 of the bank's 240 windows and 36 of the tag's 84, as sign-off
   draws them.
 - ``tests/layout_targets`` (layout-targets-4) passed on bank-pass6's and
-  tag-pass6's final databases, at 51.1% and 54.0%, with the main build's top,
-  which is still built on the fifth pass's partitions.
+  tag-pass6's final databases, at 51.1% and 54.0%, with top-pass4's layout
+  from the main build for the top's and the slice's figures.

@@ -15,48 +15,47 @@ on the north edge.
 No level is signed off, and release 1.0 has not been declared: its release
 run, `make signoff` from a clean checkout, has not been made. The RTL is frozen
 (see the specification's *RTL freeze*). Every level has been taken to GDS and
-through the whole sign-off command. The partitions' last runs (bank-signoff-7 and
-tag-signoff-8, on the fifth pass's layouts) ended `SIGNOFF FAIL` on misses that
-were new to them, and those misses now stand in `signoff/pending` with the
-rest, so the same layouts would end `SIGNOFF OPEN`. The slice's layout figures
-are those of top-pass4 (commit 3a3c3c4, signed off in top-signoff-3), which
-was built on the earlier partition views of bank-signoff-4 and tag-signoff-5
-(runs/second_pass.rst); the top has not yet been rebuilt on the fifth pass's
-partitions. The tag that tag-signoff-8 judged was built with the scripts of commit
-cc84f0f, before two later changes to the tree and the ECO (07d397e,
-95d7106). A fresh build from this commit gives a worse tag (setup -99.4 ps,
-271 ECO route markers, not signed off), as runs/fifth_pass_partitions.rst
-records.
+through the whole sign-off command.
+
+The partitions' layouts are those of the sixth pass (bank-pass6, tag-pass6),
+which this commit's scripts rebuild stage for stage. Their whole sign-off runs
+end `SIGNOFF OPEN`: the tag with 27 checks passed and only hold open (-7.3 ps
+at FF on three endpoints, tag-signoff-10), the bank with 23 passed and
+routing, LVS, slack, clock slew and the slew limit open (bank-signoff-9). The
+slice's layout figures are still those of top-pass4 (commit 3a3c3c4, signed
+off in top-signoff-3), built on the second pass's partition views; the top
+has not yet been rebuilt and routed on the new partitions.
 
 Closed: the bench, coverage, mutants and gate-level simulation at every level;
-equivalence and crossings at every level; DRC, LVS and routing in the tag;
-static drop in both partitions and at the top; setup in the tag; scan-out
-timing and port-register skew in the bank; the partitions' die-area goals;
-scan shift through every chain of every level; the reset simulation; the SLVT
-share, the channels and the outline's shape.
+equivalence and crossings at every level; DRC, LVS, routing, setup, clock
+slew, port-register skew and the slew limit in the tag; DRC, scan-out timing,
+port-register skew and the die-area goal in the bank; static drop at every
+level; scan shift through every chain of every level; the reset simulation;
+utilization, the SLVT share, the channels and the outline's shape
+(layout-targets-4).
 
 Open, each with its figure below and its row in `signoff/pending`: setup in
-the bank and the top, hold at every level, clock slew in the bank and the top,
-port-register skew at the top, the slew limit at every level, the bank's
-router, DRC and LVS markers (its strip is too crowded at the goal's size and
-its routed layout took no ECO), the top's markers at the tag's south edge,
-global-route overflow in the bank and the top, the bank's utilization (49.9%,
-layout-targets-3), the slice's die-area goal, and flat timing of the slice.
+the bank (-20.5 ps) and the top, hold at every level, clock slew in the bank
+and the top, port-register skew at the top, the slew limit in the bank and
+the top, the bank's 14 router markers and 3 LVS shorts at the mouths of two
+channels, the top's markers at the tag's south edge (top-pass4), global-route
+overflow in the bank (519), the slice's die-area goal, and flat timing of the
+slice.
 
-The fifth pass (runs/fifth_pass_top_clock.rst, runs/fifth_pass_top_wires.rst,
-runs/fifth_pass_partitions.rst) rebuilt the top's clock as a trunk, hub and
-taps with local clock gates, routed ahead of the signal nets. On the old
-partition views and global-route parasitics it brings the partitions' registers
-to within 3.2 ps of the top's at SS, halves the top's hold buffers (13,819 to
-7,605) and takes hold at FF from -392.0 to -23.2 ps, while setup at SS is
-still -517.3 ps from long data nets (top-clk-5i). The grid now stands clear of
-every partition's pin edge and unread partition outputs are left open
-(top-wire-5a). None of this has yet been through the top's detailed route.
-The partitions were resized inside their die goals and rebuilt (bank-pass5,
-tag-pass5), with the memories clocked from the register tree and the scan
-chains ending at their pins. The bank's ECO, which now keeps its neighbours'
-clock wires, was stopped after its first route pass (35,238 markers), so the
-bank's final layout is its routed database.
+The sixth pass (runs/sixth_pass_partitions.rst, runs/sixth_pass_top.rst)
+kept the bank's grid clear of its pin edge, sized the drivers of its channel
+nets at placement, and made its ECO converge (13 router markers in 41 minutes,
+where the fifth pass's was stopped at 35,238). In the tag, the memory feeds'
+tap buffers were found to cause the fifth pass's worse rebuild and were taken
+out. On the fifth pass's partition views, the top's global route with the
+fifth pass's clock and wires had no overflow and no net across the tag for
+the first time (top-grt-6a, setup -128.7 ps at SS with the constraints read
+after the parasitics, as sign-off reads them). This commit's placement changes
+(the tag's corner looked for after legal placement, the west chains' pins
+below the west strip) took placed setup to +1.0 ps, but their global route
+overflowed by 165 at the channel's mouth, with setup -298.3 ps from the same
+response select paths detouring (top-grt-6d), so the spine is at its
+capacity. None of this has been through the top's detailed route.
 
 ## Targets and results
 
@@ -66,25 +65,25 @@ bank's final layout is its routed database.
 | Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-6, `+test=latency` (bench-3 the same) |
 | Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-3, `+test=drain` |
 | One-bank stream of loads and full-sector stores (design review row 26) | no target of its own; listed as an open review finding | 1,000 requests took 1,247 cycles with a quarter stores and 1,382 with half, longest load 29 cycles; open, no fix yet | bench-6, `+test=review` |
-| Bench runs | all pass | 12 runs, all pass (15 of 15 items) | bench-8 on the slice, bench-bank-5, bench-tag-5; 11 runs in bank-signoff-4, tag-signoff-5, top-signoff-2 |
-| Coverage | 90% of lines and branches | 99.72% lines, 99.20% branches on the slice; passes on the bank and the tag | bench-6; bank-signoff-4, tag-signoff-5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (top-signoff-3: 26, 19); passes on the bank and the tag | mutants-5, mg-1; bank-signoff-4, tag-signoff-5 |
-| Gate-level simulation | passes | bank and tag 22 of 22, slice 24 of 24 (top-pass4's netlists) | bank-signoff-4, tag-signoff-5, mg-1 |
-| Setup at every corner and mode | no negative slack | bank -260.8 ps, tag passes, top -799.9 ps at SS `func` | bank-signoff-7, tag-signoff-8, top-signoff-2 |
-| Hold at every corner and mode | no negative slack | bank -81.4 ps at FF (840 endpoints); tag -22.5 ps at SS (scan_in to 6 to 8 chain heads); top -465.7 ps at SS, -422.9 ps at FF (8,416 endpoints) | bank-signoff-7, tag-signoff-8, top-signoff-2 |
-| Clock slew | at most 60 ps (sign-off) | bank 235 ps on 624 pins at TT; tag passes; top 232 ps on 19 pins | bank-signoff-7, tag-signoff-8, top-signoff-2 |
-| DRC, LVS | clean | tag clean; bank 64 deck markers (48 of 240 windows), 194 router markers and 10 LVS shorts (bank-signoff-4 was clean but for 2 router markers); top DRC 10 markers and router check 19, all at the tag's south edge (360 of 1,798 windows drawn), LVS 2 shorts | bank-signoff-7, tag-signoff-8, top-signoff-2 |
-| Static drop | 1% in each partition, 2% at the top | bank 0.48%; tag 0.82% (VDD), 0.85% (VSS); top 1.27% (VDD), 1.96% (VSS); all pass | bank-signoff-7, tag-signoff-8, top-signoff-2 |
-| Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,037 synthesized, 27,827 final (no ECO) | bank-pass5 (bank-signoff-7) |
-| Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,805 synthesized, 20,135 final | tag-pass5 (tag-signoff-8) |
+| Bench runs | all pass | 12 runs, all pass (15 of 15 items) | bench-8 on the slice; bank-signoff-9, tag-signoff-10 (15 of 15 each); bench-bank-5, bench-tag-5 |
+| Coverage | 90% of lines and branches | 99.72% lines, 99.20% branches on the slice; passes on the bank and the tag | bench-6; bank-signoff-9, tag-signoff-10 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (top-signoff-3: 26, 19); passes on the bank and the tag | mutants-5, mg-1; bank-signoff-9, tag-signoff-10 |
+| Gate-level simulation | passes | bank and tag 24 of 24 on their sixth-pass netlists; slice 24 of 24 on top-pass4's | bank-signoff-9, tag-signoff-10, mg-1 |
+| Setup at every corner and mode | no negative slack | bank -20.5 ps at SS from `cmd_data` (15 endpoints); tag passes; top -799.9 ps at SS `func` | bank-signoff-9, tag-signoff-10, top-signoff-2 |
+| Hold at every corner and mode | no negative slack | bank -17.9 ps at FF (174 endpoints), -8.9 ps at TT; tag -7.3 ps at FF (3 endpoints); top -465.7 ps at SS, -422.9 ps at FF (8,416 endpoints) | bank-signoff-9, tag-signoff-10, top-signoff-2 |
+| Clock slew | at most 60 ps (sign-off) | bank 249.5 ps on 478 pins at TT; tag passes (55.7 ps); top 232 ps on 19 pins | bank-signoff-9, tag-signoff-10, top-signoff-2 |
+| DRC, LVS | clean | tag clean; bank deck passes (48 of 240 windows), 14 router markers and 3 LVS shorts at two channel mouths; top DRC 10 markers and router check 19, all at the tag's south edge (360 of 1,798 windows drawn), LVS 2 shorts | bank-signoff-9, tag-signoff-10, top-signoff-2 |
+| Static drop | 1% in each partition, 2% at the top | bank 0.46% (VDD), 0.48% (VSS); tag 0.82%, 0.85%; top 1.27%, 1.96%; all pass | bank-signoff-9, tag-signoff-10, top-signoff-2 |
+| Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,037 synthesized, 28,471 final | bank-pass6 (bank-signoff-9) |
+| Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,805 synthesized, 20,161 final | tag-pass6 (tag-signoff-10) |
 | Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 28,685 synthesized, 67,037 final | top-pass4 |
-| Utilization | bank 52%, tag 54% on the final layout | bank 49.9% (fails, 2.1 points short), tag 53.9% (passes) | layout-targets-3 on bank-pass5 and tag-pass5 |
-| SLVT share | at most 35% | bank 1.1%, tag 1.6%, top 1.4%, slice 1.3% | layout-targets-3 (bank-pass5, tag-pass5, top-pass4) |
-| Die area (the limits' goal) | bank at most 23,100 um2, tag 8,250, slice 169,000 | bank 193.43 x 119.34 um (23,084 um2), tag 69.98 x 117.45 um (8,219), both pass; slice 570.7 x 300.2 um (171,324), over, not yet rebuilt on the smaller partitions | bank-signoff-7, tag-signoff-8, top-pass4 |
+| Utilization | bank 52%, tag 54% on the final layout | bank 51.1%, tag 54.0%, both within 2 points | layout-targets-4 on bank-pass6 and tag-pass6 |
+| SLVT share | at most 35% | bank 1.4%, tag 1.6%, top 1.4%, slice 1.4% | layout-targets-4 (bank-pass6, tag-pass6, top-pass4) |
+| Die area (the limits' goal) | bank at most 23,100 um2, tag 8,250, slice 169,000 | bank 193.43 x 119.34 um (23,084 um2), tag 69.98 x 117.45 um (8,219), both pass; slice 570.7 x 300.2 um (171,324), over, not yet rebuilt on the smaller partitions (567.97 x 295.92 um, 168,074 um2, on the fifth pass's partitions at global route) | bank-signoff-9, tag-signoff-10, top-pass4; top-grt-6a |
 | Outline | about 2:1 | 570.7 x 300.2 um (1.90:1) | layout-targets-2 |
 | Plain channels | at most 12 um | 5.95 and 6.04 um | layout-targets-2 |
-| Bank global route | no overflow | 629 (bank-signoff-4's build: 169) | bank-pass5 |
-| Top global route | no overflow | 1,434 (top-pass4); 1,447 in the best fifth-pass trial on the old partition views | top-pass4; top-clk-5i |
+| Bank global route | no overflow | 519, mostly M4 where the grid's via stacks narrow the gcells (bank-pass5: 629) | bank-pass6 |
+| Top global route | no overflow | 1,434 (top-pass4); on the fifth pass's partition views none with the fifth pass's placement and 165 with this commit's | top-pass4; top-grt-6a, top-grt-6d |
 | Flat timing of the slice | no negative slack | setup -799.9 ps at SS `func` (1,669 endpoints), hold -478.8 ps at SS, -429.7 ps at FF | flat-2 (top-pass4 with bank-signoff-4 and tag-signoff-5) |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
@@ -95,10 +94,13 @@ on the kit's typical-only abstract and is an estimate. The runs are recorded in
 [runs/first_pass.rst](runs/first_pass.rst), the second in
 [runs/second_pass.rst](runs/second_pass.rst), the third, with the top's
 route and first sign-off, in [runs/third_pass.rst](runs/third_pass.rst), the
-fourth in [runs/fourth_pass.rst](runs/fourth_pass.rst) and the fifth in
+fourth in [runs/fourth_pass.rst](runs/fourth_pass.rst), the fifth in
 [runs/fifth_pass_top_clock.rst](runs/fifth_pass_top_clock.rst),
 [runs/fifth_pass_top_wires.rst](runs/fifth_pass_top_wires.rst) and
-[runs/fifth_pass_partitions.rst](runs/fifth_pass_partitions.rst). The bench,
+[runs/fifth_pass_partitions.rst](runs/fifth_pass_partitions.rst), and the
+sixth in [runs/sixth_pass_partitions.rst](runs/sixth_pass_partitions.rst),
+[runs/sixth_pass_top.rst](runs/sixth_pass_top.rst) and
+[runs/sixth_pass_hand_off.rst](runs/sixth_pass_hand_off.rst). The bench,
 mutant and model runs are in [runs/bench_closure.rst](runs/bench_closure.rst).
 
 ## Tests
