@@ -759,6 +759,78 @@ an estimate.
      - n/a
      - pass: 8 chains, 8,580 flops; 6 chains, 3,721 flops
      - n/a
+   * - top-grt-6a
+     - ``brant_l2s``
+     - global route, the fifth pass's scripts on bank-pass5's and tag-pass5's views (runs/sixth_pass_top.rst)
+     - -128.7 (constraints read after the parasitics; -252.0 before)
+     - -5,882
+     - -4.8 at FF
+     - 0; no net across the tag
+     - n/a
+     - 28,685 / 66,621 after the tree (6,122 hold buffers)
+   * - top-grt-6b
+     - ``brant_l2s``
+     - placement; the old corner rule run again after each legal placement
+     - -110.1 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-grt-6c
+     - ``brant_l2s``
+     - placement; clock nets and corner buffers left out of the corner rule
+     - -56.4 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-grt-6d
+     - ``brant_l2s``
+     - global route; 6c with the corner looked for after legal placement and the west chains' pins below the west strip (this commit's scripts)
+     - -298.3 (+1.0 placed)
+     - -10,738
+     - -2.0 at FF
+     - 165 at the channel's mouth; none across the tag
+     - n/a
+     - 28,685 / 66,615 (6,429 hold buffers)
+   * - top-grt-6e
+     - ``brant_l2s``
+     - global route, not timed; 6d with 50 ps of setup margin after the tree
+     - -49.3 after the tree, as 6d
+     - n/a
+     - +4.5 after the tree
+     - 157
+     - n/a
+     - 28,685 / 66,629
+   * - top-grt-6f
+     - ``brant_l2s``
+     - global route; 6d with setup repair inside the stage and an incremental reroute (not kept)
+     - -151.5
+     - -7,020
+     - -25.0 at FF
+     - 534
+     - n/a
+     - 28,685 / 66,643
+   * - top-grt-6g
+     - ``brant_l2s``
+     - global route; 6d repaired in a session of its own, clock held, routed again from the start (not kept)
+     - -213.9
+     - -9,185
+     - -5.3 at FF
+     - 644
+     - n/a
+     - 28,685 / 66,641
+   * - top-grt-6h
+     - ``brant_l2s``
+     - global route; 6d's tree with 50 congestion iterations
+     - -483.9
+     - -32,716
+     - -4.2 at FF
+     - 0
+     - n/a
+     - 28,685 / 66,615
 
 Records:
 
