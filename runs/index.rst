@@ -831,6 +831,15 @@ an estimate.
      - 0
      - n/a
      - 28,685 / 66,615
+   * - top-grt-6i
+     - ``brant_l2s``
+     - global route; this commit's scripts on bank-pass6's and tag-pass6's views (runs/sixth_pass_top.rst)
+     - -142.6
+     - -8,881
+     - -1.7 at FF, -6.9 at SS
+     - 138 at the channel's mouth
+     - n/a
+     - 28,685 / 66,135 (5,848 hold buffers)
 
 Records:
 

@@ -397,6 +397,37 @@ tag-pass5.
      - 6,429
      - 66,615
 
+On the sixth pass's partition views
+-----------------------------------
+
+top-grt-6i ran this commit's scripts, as top-grt-6d, from the floorplan to the
+global route on bank-pass6's and tag-pass6's views, copied into a build of its
+own, at 6 threads. Their pins are those of the fifth pass's views, and the
+bank's view is 30 ps shallower at SS (330.1 against 360.1 ps). The figures
+come from the global-route report, with the constraints read after the
+parasitics:
+
+.. code-block:: text
+
+    global route: overflow 138.0            (M2 15, M4 57, M6 66, M5 2, M7 2 in the congestion report)
+    SS: setup -142.6 (tns -8881.4), hold -6.9 (tns -101.7)
+    FF: setup 61.2 (tns 0.0), hold -1.7 (tns -11.2)
+    SS: top registers 663.0 to 736.4 ps, mean 709.1; 589 port registers -39.3 to +17.6 ps from the mean
+    SS: u_bank0 registers at 692.5 ps (pin 362.4, view 330.1), -16.6 ps from the top's mean
+    SS: u_bank1 registers at 715.4 ps (pin 385.2, view 330.1), +6.2 ps from the top's mean
+    SS: u_tag registers at 703.8 ps (pin 376.7, view 327.1), -5.3 ps from the top's mean
+    hold buffers: 5848, cells: 66135
+    46 pins over the slew limit, 2 over the capacitance limit, at SS or FF
+
+The worst path is again the response select state into the response output
+registers (``_51082_`` to ``_52332_``), through a chain of repeaters whose
+longest stage takes 123.9 ps. One net across the tag was buffered at its
+corner after legal placement. The overflow lies in the same two columns at the
+channel's mouth as in top-grt-6d. The clock stays within the fifth pass's
+bounds: the partitions' registers lie -18.6 to +6.2 ps from the top's mean,
+and the port registers inside sign-off's 47.15 ps on our own set. The hold
+buffers fall to 5,848.
+
 What is open
 ------------
 

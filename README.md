@@ -55,7 +55,10 @@ after the parasitics, as sign-off reads them). This commit's placement changes
 below the west strip) took placed setup to +1.0 ps, but their global route
 overflowed by 165 at the channel's mouth, with setup -298.3 ps from the same
 response select paths detouring (top-grt-6d), so the spine is at its
-capacity. None of this has been through the top's detailed route.
+capacity. On the sixth pass's partition views the same scripts give an
+overflow of 138 and setup -142.6 ps at SS, with the partitions' registers
+within 18.6 ps of the top's and 5,848 hold buffers (top-grt-6i). None of
+this has been through the top's detailed route.
 
 ## Targets and results
 
@@ -83,7 +86,7 @@ capacity. None of this has been through the top's detailed route.
 | Outline | about 2:1 | 570.7 x 300.2 um (1.90:1) | layout-targets-2 |
 | Plain channels | at most 12 um | 5.95 and 6.04 um | layout-targets-2 |
 | Bank global route | no overflow | 519, mostly M4 where the grid's via stacks narrow the gcells (bank-pass5: 629) | bank-pass6 |
-| Top global route | no overflow | 1,434 (top-pass4); on the fifth pass's partition views none with the fifth pass's placement and 165 with this commit's | top-pass4; top-grt-6a, top-grt-6d |
+| Top global route | no overflow | 1,434 (top-pass4); on the fifth pass's partition views none with the fifth pass's placement and 165 with this commit's; 138 with this commit's on the sixth pass's views, setup -142.6 ps at SS | top-pass4; top-grt-6a, top-grt-6d, top-grt-6i |
 | Flat timing of the slice | no negative slack | setup -799.9 ps at SS `func` (1,669 endpoints), hold -478.8 ps at SS, -429.7 ps at FF | flat-2 (top-pass4 with bank-signoff-4 and tag-signoff-5) |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
