@@ -840,6 +840,15 @@ an estimate.
      - 138 at the channel's mouth
      - n/a
      - 28,685 / 66,135 (5,848 hold buffers)
+   * - top-grt-6j
+     - ``brant_l2s``
+     - global route of top-grt-6i's tree with 50 congestion iterations, stopped at iteration 42 after about an hour
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - n/a
 
 Records:
 

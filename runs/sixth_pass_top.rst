@@ -428,6 +428,11 @@ bounds: the partitions' registers lie -18.6 to +6.2 ps from the top's mean,
 and the port registers inside sign-off's 47.15 ps on our own set. The hold
 buffers fall to 5,848.
 
+top-grt-6j ran the same tree's global route with 50 congestion iterations, as
+top-grt-6h had on the older views. Its iterations slowed from about 40 s to
+over 4 minutes each, and it was stopped at iteration 42 after about an hour,
+so it gave no figure.
+
 What is open
 ------------
 
