@@ -59,6 +59,10 @@ set columns {
     {fakeram_256x128 {g_quarter\[2\]\.u_high\.} MY}
     {fakeram_256x128 {g_quarter\[3\]\.u_high\.} R0}
 }
+# The check stack's two macros stand 0.192 um apart (four M4 pitches). Abutted, the upper macro's lowest pin
+# (rd_out[0], 0.048 um above its edge) had its wire within M4 spacing of the lower macro's blockage, and both stacks
+# kept a router marker there (bank-signoff-9).
+set stack_gap 0.192
 set block   [ord::get_db_block]
 set x       $margin
 set y       $macro_y
@@ -76,7 +80,7 @@ foreach column $columns {
     set stack_y $y
     foreach name [lsort -dictionary $found] {
         place_macro -macro_name $name -location [list $x $stack_y] -orientation $orientation
-        set stack_y [expr {$stack_y + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]}]
+        set stack_y [expr {$stack_y + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]] + $stack_gap}]
     }
     set x [expr {$x + [ord::dbu_to_microns [[[$block findInst [lindex $found 0]] getMaster] getWidth]]}]
     # A channel follows every MY column, where the pair's pins meet
@@ -127,3 +131,31 @@ set control [lsort -dictionary $control]
 set middle [expr {[llength $control] / 2}]
 set control [linsert $control $middle clk]
 place_pin_row $control $west_end $east_start
+
+# Routing keep-outs around the macros
+# The die's margins beside the macros and the band above them are the only horizontal routes outside the strip, and
+# the global router sent 40 read and channel nets up their channels, along the top and down the die's east edge
+# to reach the strip (a read gate's output 304 um long for a 52 um span, 0.72 ns of slew at the joining gate in
+# bank-signoff-9). M2 to M4 are kept out above each macro and M2 to M5 out of the margins beside the outer ones.
+set die [$block getDieArea]
+set macro_bottom Inf
+set macro_west Inf
+set macro_east 0
+set tech [ord::get_db_tech]
+set layers [lmap name {M2 M3 M4 M5} {$tech findLayer $name}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set macro_bottom [expr {min($macro_bottom, [$box yMin])}]
+    set macro_west [expr {min($macro_west, [$box xMin])}]
+    set macro_east [expr {max($macro_east, [$box xMax])}]
+    foreach layer [lrange $layers 0 2] {
+        odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [$die yMax]
+    }
+}
+foreach layer $layers {
+    odb::dbObstruction_create $block $layer [$die xMin] $macro_bottom $macro_west [$die yMax]
+    odb::dbObstruction_create $block $layer $macro_east $macro_bottom [$die xMax] [$die yMax]
+}

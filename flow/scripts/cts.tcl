@@ -45,6 +45,83 @@ clock_tree_synthesis \
     -apply_ndr none \
     {*}[expr {[info exists settings(clock_tree_options)] ? $settings(clock_tree_options) : {}}]
 
+# Leaves along the strip
+# The tree builder scales each group's sink positions to its own extent, x and y apart, before it clusters them, so
+# the cluster diameter binds only across the group's narrow side. A gated group that lies flat along the strip then
+# gets clusters of 30 sinks whatever their spread: in bank-pass6 a leaf of fill_clk ran 179 um and its far pins
+# had 249.5 ps of slew at TT. A level may cap a leaf's extent (settings(leaf_span)). A longer leaf is cut into runs
+# of sinks along its long side, and each run after the first gets a copy of the leaf buffer, fed from the same net.
+# A leaf is a tree net that drives no clock buffer.
+if {[info exists settings(leaf_span)] && ![llength $settings(partitions)]} {
+    set span [ord::microns_to_dbu $settings(leaf_span)]
+    set cut 0
+    set copies 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lassign [$iterm getAvgXY] - x y
+                lappend sinks [list $x $y $iterm]
+            }
+        }
+        set buffered [lsearch -regexp [lmap sink $sinks {[[lindex $sink 2] getInst] getName}] {^(clkbuf|delaybuf)}]
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]] || [llength $sinks] < 2 || $buffered >= 0} {
+            continue
+        }
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        set ys [lmap sink $sinks {lindex $sink 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {max($width, $height) <= $span} {
+            continue
+        }
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set runs {}
+        set run {}
+        foreach sink [lsort -integer -index $axis $sinks] {
+            if {[llength $run] && [lindex $sink $axis] - [lindex $run 0 $axis] > $span} {
+                lappend runs $run
+                set run {}
+            }
+            lappend run $sink
+        }
+        lappend runs $run
+        set master [$driver getMaster]
+        set input [[$driver findITerm A] getNet]
+        set index 0
+        foreach run $runs {
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 0}]] / [llength $run] - [$master getWidth] / 2}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / [llength $run]}]
+            if {$index == 0} {
+                set buffer $driver
+            } else {
+                set buffer [odb::dbInst_create $block $master [$driver getName]_$index]
+                set output [odb::dbNet_create $block [$net getName]_$index]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $input
+                [$buffer findITerm Y] connect $output
+                foreach sink $run {
+                    set iterm [lindex $sink 2]
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                incr copies
+            }
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+        incr cut
+    }
+    puts "cts: $cut leaves longer than $settings(leaf_span) um cut, $copies leaf buffers added"
+}
+
 # Memories on the register tree
 # Each channel's memories are clocked from the register tree through a feed of their own: delay pads and a BUFx12
 # at the channel's mouth, fed from the nearest ungated net of the tree, then a BUFx4 at each memory's clock pin,

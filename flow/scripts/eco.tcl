@@ -10,7 +10,7 @@ foreach corner {SS FF} {
     read_spef -corner $corner $build/6_route.spef
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
-unset_dont_use {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
+set hold_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
 set block [ord::get_db_block]
 
 # Cells before the repair
@@ -45,18 +45,24 @@ slacks "before eco"
 # that lands on a partition at the top may have to move off it.
 remove_fillers
 global_route -start_incremental
-# Slew and capacitance first: read-out nets that placement's wire estimates left unbuffered reach 1 ns of slew on
-# the routed bank (bank-signoff-3). New nets have no extracted values and are estimated (EST-0027).
+# Slew and capacitance first. New nets have no extracted values and are estimated (EST-0027), and so are the
+# buffering choices, so this repair can't see slew that a routed wire's resistance adds at its far pins. Nets
+# that the route runs far past their span are kept short before the route instead (floorplan).
+# The delay cells are free only for hold repair. Free here, they served as repeaters, and wire3865, an HB1xp67,
+# drove 25.8 fF against a limit of 23.0 fF in bank-signoff-9.
 repair_design
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin 5
 # Port paths are repaired against the constraints as they stand. In tag-pass5's second build they were repaired
 # against a minimum input delay 20 ps lower, and with its register files clocked later by the tap buffers (cts.tcl),
 # the read address took hold buffers that left its setup at -99.4 ps.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 4 -max_buffer_percent 20
+set_dont_use $hold_cells
 # Hold buffers on long nets broke the slew limit (tag-signoff-8: five at 0.384 ns), so slew is repaired once more.
 # That sizes some hold buffers up, which took 13 ps of hold from a register file's write mask in tag-pass6's first
 # ECO, so hold is repaired again after it.
 repair_design
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 4 -max_buffer_percent 20
 
 # Hold at the chains' first flops
@@ -114,6 +120,76 @@ foreach bterm [$block getBTerms] {
     incr mended
 }
 note "eco: $mended delay cells at the chains' first SI pins"
+
+# Hold left over
+# Repair also stops short on endpoints with setup to spare: tag-pass6 kept -7.0 ps at FF on the read address from
+# iss_source[1], with 128 ps of setup at SS, and another such pin read +0.1 ps here and -5.9 ps in sign-off. Each
+# endpoint under the repair's margin gets a delay cell at its pin, the smallest that gives it 8 ps of hold while
+# 25 ps of setup are left.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 4.0] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} {
+        lappend ends $pin
+    }
+}
+set mended 0
+foreach pin $ends {
+    if {[get_property $pin slack_max] < 70.0} {
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -buffer_name hold_end -net_name hold_end_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set cell [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    foreach larger [lrange $delay_cells 1 end] {
+        if {[get_property $pin slack_min] >= 8.0} {
+            break
+        }
+        set smaller [[$cell getMaster] getName]
+        $cell swapMaster [[ord::get_db] findMaster $larger]
+        if {[get_property $pin slack_max] < 25.0} {
+            $cell swapMaster [[ord::get_db] findMaster $smaller]
+            break
+        }
+    }
+    incr mended
+}
+note "eco: $mended delay cells at endpoints that hold repair left"
+
+# Setup lost to hold buffers
+# A port path that needs hold at FF can take more delay at SS than its setup allows: cmd_data[252] took two HB4xp67
+# (209 ps at SS) and missed setup by 20.5 ps in bank-signoff-9. A hold buffer on a path that misses setup is made
+# smaller while every endpoint behind it keeps its hold.
+set short {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set buffers {}
+    foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm ne "NULL" && [string match hold* [[$iterm getInst] getName]]} {
+            lappend buffers [[$iterm getInst] getName]
+        }
+    }
+    lappend short [list [get_property $path endpoint] [lsort -unique $buffers]]
+}
+set eased 0
+foreach entry $short {
+    lassign $entry end buffers
+    foreach name $buffers {
+        set inst [$block findInst $name]
+        set index [lsearch $delay_cells [[$inst getMaster] getName]]
+        while {$index > 0 && [get_property $end slack_max] < 0.0} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells [incr index -1]]]
+            if {[get_property [get_pins [$inst getName]/Y] slack_min] < 0.0} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells [incr index]]]
+                break
+            }
+            incr eased
+        }
+    }
+}
+note "eco: $eased steps down on hold buffers of paths short of setup"
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -24,6 +24,8 @@ set settings(supply_top_layer) M5
 # BUFx16f beside BUFx12, which took one balancing stage off the deepest branches.
 set settings(clock_buffers)      {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set settings(clock_tree_options) {-sink_clustering_max_diameter 20 -sink_clustering_size 30}
+# The builder's clusters keep their diameter only across a group's narrow side (cts.tcl), so leaves are cut to 20 um
+set settings(leaf_span)          20
 set settings(memory_clock_lead)  40
 set settings(memory_tap_buffer)  1
 
