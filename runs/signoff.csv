@@ -26,33 +26,33 @@ l2s_bank,bench_hit_latency_bank0,11
 l2s_bank,bench_hit_latency_bank1,11
 l2s_bank,bench_hit_latency_bank2,11
 l2s_bank,bench_hit_latency_bank3,11
-l2s_bank,cell_area_um2,4929.41
-l2s_bank,core_area_um2,22747.1
+l2s_bank,cell_area_um2,5207.61
+l2s_bank,core_area_um2,22643.2
 l2s_bank,die_area_um2,23083.7
 l2s_bank,excepted_endpoints,0
 l2s_bank,exceptions,2
-l2s_bank,hold_slack_ns,-0.017931
+l2s_bank,hold_slack_ns,-0.014608
 l2s_bank,period_ns,0.943
-l2s_bank,power_mw,66.3979
-l2s_bank,setup_slack_ns,-0.020497
+l2s_bank,power_mw,66.6034
+l2s_bank,setup_slack_ns,-0.05576
 l2s_bank,synth_cells,20065
 l2s_bank,timed_endpoints,37562
-l2s_bank,wire_length_um,297454
+l2s_bank,wire_length_um,293046
 l2s_tag,bench_accepted_per_kcycle,1000
 l2s_tag,bench_drain_cycles,4241
 l2s_tag,bench_hit_latency_bank0,11
 l2s_tag,bench_hit_latency_bank1,11
 l2s_tag,bench_hit_latency_bank2,11
 l2s_tag,bench_hit_latency_bank3,11
-l2s_tag,cell_area_um2,2891.1
+l2s_tag,cell_area_um2,2897.12
 l2s_tag,core_area_um2,8018.36
 l2s_tag,die_area_um2,8219.62
 l2s_tag,excepted_endpoints,0
 l2s_tag,exceptions,2
-l2s_tag,hold_slack_ns,-0.022537
+l2s_tag,hold_slack_ns,-0.000389
 l2s_tag,period_ns,0.943
-l2s_tag,power_mw,66.6554
-l2s_tag,setup_slack_ns,0.001961
+l2s_tag,power_mw,66.652
+l2s_tag,setup_slack_ns,0.008245
 l2s_tag,synth_cells,14900
 l2s_tag,timed_endpoints,17922
-l2s_tag,wire_length_um,176565
+l2s_tag,wire_length_um,175816
