@@ -344,9 +344,9 @@ What failed or went unchecked
   straps cross the macro's edge, and at the upper data memory's read pins.
   DRC there failed for the first time (M4.AUX.3). The read gate of
   ``pair_23[242]`` was not looked at.
-- The bank's supply pins moved with the new strap pitch and offset (5.572 um
-  from 2.748 um, 34 pairs). Their landing under the top's M8 straps was not
-  checked on the top.
+- The bank's supply pins moved with the straps (34 pairs at a pitch of
+  5.572 um, where there were 36 at 5.4 um). Their landing under the top's M8
+  straps was not checked on the top.
 - The tag's last hold miss (-0.4 ps) comes from its ECO's own route. Neither
   ECO checks hold again after its route.
 - Our clock-slew figures at global route are our own count on global-route
