@@ -12,9 +12,11 @@ own at SS and FF unless a sign-off run is named.
 bank-pass7 was built from the floorplan on (bank-grt-8a and -8b were its trials
 to global route), with ``ROUTE_ITERATIONS`` at the flow's 15. tag-pass7 is
 tag-pass6's routed database with the new ECO. Its placement and tree stages
-were taken over from tag-pass6 with their dates renewed by hand, since the
-scripts' changes to ``place.tcl`` (the top's branch) and ``cts.tcl`` (a setting
-the tag does not have) leave the tag's stages as they were.
+were taken over from tag-pass6 with their dates renewed, since the scripts'
+changes to ``place.tcl`` (the top's branch) and ``cts.tcl`` (a setting the tag
+does not have) leave the tag's stages as they were. Their content stamps no
+longer match this commit's scripts, so ``make`` rebuilds those stages of the
+tag, and that rebuild has not been run.
 
 The bank's clock leaves
 -----------------------
