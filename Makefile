@@ -7,10 +7,10 @@ SIGNOFF  := signoff run
 CI_OUT   := build/signoff-ci
 
 .PHONY: ci function early flow-ci floorplan-check scan-shift reset-xcheck model synth place layout views signoff clean \
-	layout-l2s_bank layout-l2s_tag layout-brant_l2s signoff-l2s_bank signoff-l2s_tag signoff-brant_l2s
+	layout-l2s_bank layout-l2s_tag layout-brant_l2s signoff-l2s_bank signoff-l2s_tag signoff-brant_l2s rsp-station-equiv
 
 # Continuous integration
-ci: function flow-ci early floorplan-check scan-shift reset-xcheck
+ci: function flow-ci early floorplan-check scan-shift reset-xcheck rsp-station-equiv
 
 # RTL, bench, coverage and mutants on the assembled slice
 function:
@@ -42,6 +42,10 @@ scan-shift: flow-ci
 # Four-state reset simulation
 reset-xcheck:
 	tests/reset_xcheck/run.sh
+
+# S2 against its form before its choice was registered a cycle ahead
+rsp-station-equiv:
+	tests/rsp_station_equiv/run.sh
 
 # Protocol models, outside CI
 model:

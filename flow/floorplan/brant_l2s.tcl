@@ -159,31 +159,37 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "slice: $unread unread partition outputs left unconnected"
 
-# Channel between the tag and bank 0
+# Channels north of the spine
 # Nets from the spine to the memory port's registers north-west of the tag were buffered by the timing-driven
-# placer at the north end of this channel, and from there they can only cross the tag, where no layer runs west to
-# east. The channel north of the spine therefore has no rows, and its taps go with them. floorplan.tcl calls this
-# once the taps are in.
+# placer at the north end of the channel between the tag and bank 0, and from there they can only cross the tag,
+# where no layer runs west to east. Between the north banks the placer spilled 292 cells of the spine's logic
+# (response muxes among them) into the channel, whose nets then all turn into the spine at its mouth, and one
+# response path's repeater there got a 219 um net for a 63 um span (top-grt-6i). Neither channel north of the
+# spine has rows, and their taps go with them. The channel south of the spine keeps its rows for the clock trunk
+# and the test pins' buffers. floorplan.tcl calls this once the taps are in.
 proc trim_rows {} {
     set block [ord::get_db_block]
     set tag   [[$block findInst [partition l2s_tag u_tag]] getBBox]
-    set bank  [[$block findInst [partition l2s_bank u_bank0]] getBBox]
-    set west  [$tag xMax]
-    set east  [$bank xMin]
-    set south [$bank yMin]
+    set west_bank [[$block findInst [partition l2s_bank u_bank0]] getBBox]
+    set east_bank [[$block findInst [partition l2s_bank u_bank1]] getBBox]
+    set south [$west_bank yMin]
+    set channels [list [list [$tag xMax] [$west_bank xMin]] [list [$west_bank xMax] [$east_bank xMin]]]
     set trimmed 0
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $south} {
-            odb::dbRow_destroy $row
-            incr trimmed
+    foreach channel $channels {
+        lassign $channel west east
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $south} {
+                odb::dbRow_destroy $row
+                incr trimmed
+            }
+        }
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$inst isPlaced] && [$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $south} {
+                odb::dbInst_destroy $inst
+            }
         }
     }
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[$inst isPlaced] && [$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $south} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    puts "slice: $trimmed rows between the tag and bank 0 removed"
+    puts "slice: $trimmed rows in the channels north of the spine removed"
 }

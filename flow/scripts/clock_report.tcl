@@ -67,7 +67,7 @@ proc output_registers {} {
             continue
         }
         set net [$bterm getNet]
-        for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
                 break

@@ -330,25 +330,44 @@ proc gate_above {iterm} {
     return ""
 }
 
-# The pin in front of a group: a gate's clock pin, or the input of the buffer that drives a tap's ungated
-# registers alone (the tree builder's register tree), else the tap buffer's own input
+# The pins in front of a group: a gate's clock pin, or the input of the buffer that drives a tap's ungated
+# registers alone (the tree builder's register tree), else those registers' own clock pins where they hang on the
+# tap's net, else none. The tap's own tree is never padded, since that would delay every gate below it too: with
+# the tap buffer's input as the fallback, two taps whose registers and gates shared one tree got delays meant for
+# their registers alone, and the groups' spread grew from 220 to 563 ps (top-grt-7c).
 proc group_root {key} {
     set block [ord::get_db_block]
     if {[$block findInst $key] ne "NULL" && [string match ICG* [[[$block findInst $key] getMaster] getName]]} {
-        return $key/CLK
+        return [list $key/CLK]
     }
     set tap [$block findNet $key]
+    set registers {}
     foreach iterm [$tap getITerms] {
-        if {[$iterm isInputSignal]} {
-            set load [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] && [string match *_regs* \
-                [[[$load findITerm Y] getNet] getName]]} {
-                return [$load getName]/A
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            # A pad chain from the first round stands in front of the register tree
+            set buffer $load
+            while {[string match clkbuf_pad* [$buffer getName]]} {
+                set next [lmap sink [[[$buffer findITerm Y] getNet] getITerms] {
+                    expr {[$sink isInputSignal] ? [$sink getInst] : [continue]}}]
+                if {[llength $next] != 1} {
+                    break
+                }
+                set buffer [lindex $next 0]
             }
+            if {[regexp {^(BUF|INV)} [[$buffer getMaster] getName]]
+                && [string match *_regs* [[[$buffer findITerm Y] getNet] getName]]} {
+                return [list [$load getName]/A]
+            }
+        } elseif {![string match ICG* $master] && ![[$load getMaster] isBlock]} {
+            lappend registers [$load getName]/[[$iterm getMTerm] getName]
         }
     }
-    set driver [[$tap getFirstOutput] getInst]
-    return [$driver getName]/A
+    return $registers
 }
 
 proc spread {values} {
@@ -466,6 +485,7 @@ proc clock_tree_synthesis {args} {
     # Equal depth: a tap nearer the root gets buffers at its own point for the levels it lacks
     set deepest [tcl::mathfunc::max {*}[lmap {index entry} $tap_nets {lindex $entry 1}]]
     set tap_of [dict create]
+    set register_nets {}
     foreach tap $taps {
         lassign $tap index point members
         lassign [dict get $tap_nets $index] net depth
@@ -481,6 +501,24 @@ proc clock_tree_synthesis {args} {
             $iterm connect $net
             dict set tap_of [[$iterm getInst] getName] [$net getName]
         }
+        # A tap's ungated registers get a buffer of their own ahead of the gates, so that the balancing below can
+        # delay them apart from the gates. Left to the tree builder, one tap's registers and gates shared a tree,
+        # and its registers stayed 200 ps ahead of the rest (top-grt-7d).
+        set registers {}
+        foreach member $members {
+            set iterm [lindex $member 0]
+            if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend registers $iterm
+            }
+        }
+        if {[llength $registers] && [llength $registers] < [llength $members]} {
+            set register_net [clock_buffer clkbuf_tap_${index}_regs BUFx12_ASAP7_75t_L $net $point]
+            foreach iterm $registers {
+                $iterm disconnect
+                $iterm connect $register_net
+            }
+            lappend register_nets $register_net
+        }
         puts [format "cts: tap %d at (%.1f, %.1f) with %d loads, depth %d" $index \
             [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]] [llength $members] $depth]
     }
@@ -491,6 +529,9 @@ proc clock_tree_synthesis {args} {
     set local_nets {}
     foreach {index entry} $tap_nets {
         lappend local_nets [[lindex $entry 0] getName]
+    }
+    foreach register_net $register_nets {
+        lappend local_nets [$register_net getName]
     }
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -529,9 +570,12 @@ proc clock_tree_synthesis {args} {
         dict for {key mean} $means {
             set aim [expr {[dict exists $leading $key] ? $target - $settings(input_register_lead) : $target}]
             set count [expr {int(round(($aim - $mean) / 25.0))}]
-            if {$count > 0} {
-                pad_clock [list [group_root $key]] $count
+            set roots [group_root $key]
+            if {$count > 0 && [llength $roots]} {
+                pad_clock $roots $count
                 incr padded $count
+            } elseif {$count > 0} {
+                puts [format "cts: group %s at %.1f ps has no pin of its own to pad" $key $mean]
             }
         }
         detailed_placement

@@ -3,12 +3,14 @@
 # short part of the cycle (250 ps at a partition's pins). The placer pulls such a register towards the logic behind
 # it, up to 100 um from its pin, so each is set on the free sites nearest its pin and held there (FIRM) while the
 # rest is spread. A register with no free site within settings(port_reach) of its pin is left to the placer.
+# A port listed in settings(port_inset) has its registers that far in from its edge instead.
 set block    [ord::get_db_block]
 set die      [$block getDieArea]
 set core     [$block getCoreArea]
 set reach    [ord::microns_to_dbu $settings(port_reach)]
 set keep_x   [ord::microns_to_dbu $settings(keepout_x)]
 set skipped  {clk scan_en}
+set insets   [expr {[info exists settings(port_inset)] ? $settings(port_inset) : {}}]
 
 proc is_flop {inst} {
     return [string match SDFH* [[$inst getMaster] getName]]
@@ -98,8 +100,14 @@ foreach bterm [$block getBTerms] {
     } else {
         set edge right
     }
+    set inset 0
+    foreach {pattern distance} $insets {
+        if {[string match $pattern $name]} {
+            set inset [ord::microns_to_dbu $distance]
+        }
+    }
     foreach inst $found {
-        dict lappend registers $inst [list $edge $pin_x $pin_y]
+        dict lappend registers $inst [list $edge $pin_x $pin_y $inset]
     }
 }
 
@@ -172,20 +180,20 @@ for {set row_index 0} {$row_index < [llength $rows]} {incr row_index} {
 }
 set entries {}
 dict for {inst target} $registers {
-    lassign $target edge pin_x pin_y
-    lappend entries [list $inst $edge [expr {$edge in {bottom top} ? $pin_x : $pin_y}] $pin_x $pin_y]
+    lassign $target edge pin_x pin_y inset
+    lappend entries [list $inst $edge [expr {$edge in {bottom top} ? $pin_x : $pin_y}] $pin_x $pin_y $inset]
 }
 set placed 0
 set left 0
 set held {}
 foreach entry [lsort -integer -index 2 $entries] {
-    lassign $entry inst edge - pin_x pin_y
+    lassign $entry inst edge - pin_x pin_y inset
     set width [[$inst getMaster] getWidth]
     switch $edge {
-        bottom { set want_x [expr {$pin_x - $width / 2}]; set want_y [$core yMin] }
-        top    { set want_x [expr {$pin_x - $width / 2}]; set want_y [$core yMax] }
-        left   { set want_x [$core xMin]; set want_y $pin_y }
-        right  { set want_x [expr {[$core xMax] - $width}]; set want_y $pin_y }
+        bottom { set want_x [expr {$pin_x - $width / 2}]; set want_y [expr {[$core yMin] + $inset}] }
+        top    { set want_x [expr {$pin_x - $width / 2}]; set want_y [expr {[$core yMax] - $inset}] }
+        left   { set want_x [expr {[$core xMin] + $inset}]; set want_y $pin_y }
+        right  { set want_x [expr {[$core xMax] - $width - $inset}]; set want_y $pin_y }
     }
     set nearest {}
     set row_index 0
@@ -202,8 +210,8 @@ foreach entry [lsort -integer -index 2 $entries] {
             break
         }
         switch $edge {
-            left    { set directions 1 }
-            right   { set directions -1 }
+            left    { set directions [expr {$inset ? {1 -1} : 1}] }
+            right   { set directions [expr {$inset ? {1 -1} : -1}] }
             default { set directions {1 -1} }
         }
         foreach direction $directions {

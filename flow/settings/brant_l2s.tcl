@@ -25,6 +25,11 @@ set settings(supply_top_layer) M9
 # Placement and routing
 # Memory pins stand over the tag and bank 0, so their registers go to the nearest channel, up to 100 um away
 set settings(port_reach)      100.0
+# The response outputs have some 445 ps to their pins, but their registers' data comes from S2's muxes near the
+# middle of the spine, which beside the pins were 250 um away on paths that missed by 136 ps (top-grt-7d). Left to
+# the placer, the registers still went beside the pins. They stand 150 um in from the east edge, which leaves
+# about 200 ps of wire on either side.
+set settings(port_inset)      {rsp_valid 150 rsp_status* 150 rsp_id* 150 rsp_data* 150}
 set settings(density)         0.6
 # The partitions cover 83% of the core, and with the defaults the placer diverged after its last timing pass, at 19%
 # overflow, or found no step at all. Coarser bins, a firmer start, smaller steps and timing passes at 60% and

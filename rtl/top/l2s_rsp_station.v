@@ -36,7 +36,7 @@ module l2s_rsp_station (
 );
 
     // Bank skids
-    wire [3:0]   skid_ready;
+    wire [3:0]   skid_ready_next;
     wire [3:0]   skid_pop;
     wire [1:0]   skid_status [0:3];
     wire [13:0]  skid_id [0:3];
@@ -78,6 +78,8 @@ module l2s_rsp_station (
                 assign entry_data[entry] = data;
             end
 
+            wire [2:0] count_next = count + {2'd0, push} - {2'd0, skid_pop[bank]};
+
             always @(posedge clk) begin
                 if (!rst_n) begin
                     write_pointer <= 2'd0;
@@ -86,11 +88,11 @@ module l2s_rsp_station (
                 end else begin
                     write_pointer <= write_pointer + {1'b0, push};
                     read_pointer <= read_pointer + {1'b0, skid_pop[bank]};
-                    count <= count + {2'd0, push} - {2'd0, skid_pop[bank]};
+                    count <= count_next;
                 end
             end
 
-            assign skid_ready[bank] = count != 3'd0;
+            assign skid_ready_next[bank] = count_next != 3'd0;
             assign skid_status[bank] = entry_status[read_pointer];
             assign skid_id[bank] = entry_id[read_pointer];
             assign skid_data[bank] = entry_data[read_pointer];
@@ -157,6 +159,8 @@ module l2s_rsp_station (
         end
     endgenerate
 
+    wire [3:0] queue_count_next = queue_count + push_count - {3'd0, queue_pop};
+
     always @(posedge clk) begin
         if (!rst_n) begin
             queue_head <= 3'd0;
@@ -165,26 +169,35 @@ module l2s_rsp_station (
         end else begin
             queue_head <= queue_head + {2'd0, queue_pop};
             queue_tail <= queue_tail + push_count[2:0];
-            queue_count <= queue_count + push_count - {3'd0, queue_pop};
+            queue_count <= queue_count_next;
         end
     end
 
     // Arbitration
+    // The choice depends only on registered state, so it is made a cycle ahead from the next state and registered
+    // one-hot. The select mux and the output register's enable then start at flops, not behind the round robin.
     reg  [1:0] turn;
-    reg  [1:0] bank_pick;
+    reg  [1:0] bank_pick_next;
+    reg  [3:0] bank_select;
+    reg        queue_select;
     integer step;
 
-    wire queue_ready = queue_count != 4'd0;
-    wire queue_urgent = queue_count[3] | queue_count[2];
-    wire any_bank = |skid_ready;
-    wire take_queue = queue_ready & (queue_urgent | ~any_bank);
-    wire take_bank = any_bank & ~take_queue;
+    wire take_queue = queue_select;
+    wire take_bank = |bank_select;
+    wire [1:0] bank_pick = {bank_select[3] | bank_select[2], bank_select[3] | bank_select[1]};
+    wire [1:0] turn_next = take_bank ? bank_pick + 2'd1 : turn;
+
+    wire queue_ready_next = queue_count_next != 4'd0;
+    wire queue_urgent_next = queue_count_next[3] | queue_count_next[2];
+    wire any_bank_next = |skid_ready_next;
+    wire take_queue_next = queue_ready_next & (queue_urgent_next | ~any_bank_next);
+    wire take_bank_next = any_bank_next & ~take_queue_next;
 
     always @(*) begin
-        bank_pick = turn;
+        bank_pick_next = turn_next;
         for (step = 3; step >= 0; step = step - 1) begin
-            if (skid_ready[turn + step[1:0]]) begin
-                bank_pick = turn + step[1:0];
+            if (skid_ready_next[turn_next + step[1:0]]) begin
+                bank_pick_next = turn_next + step[1:0];
             end
         end
     end
@@ -192,17 +205,27 @@ module l2s_rsp_station (
     always @(posedge clk) begin
         if (!rst_n) begin
             turn <= 2'd0;
-        end else if (take_bank) begin
-            turn <= bank_pick + 2'd1;
+            bank_select <= 4'd0;
+            queue_select <= 1'b0;
+        end else begin
+            turn <= turn_next;
+            bank_select <= {4{take_bank_next}} & (4'd1 << bank_pick_next);
+            queue_select <= take_queue_next;
         end
     end
 
     assign queue_pop = take_queue;
-    assign skid_pop = {4{take_bank}} & (4'd1 << bank_pick);
+    assign skid_pop = bank_select;
 
     assign select_valid = take_queue | take_bank;
-    assign select_status = take_queue ? queue_status[queue_head] : skid_status[bank_pick];
-    assign select_id = take_queue ? queue_id[queue_head] : skid_id[bank_pick];
-    assign select_data = take_queue ? {192'd0, queue_data[queue_head]} : skid_data[bank_pick];
+    assign select_status = ({2{queue_select}} & queue_status[queue_head])
+        | ({2{bank_select[0]}} & skid_status[0]) | ({2{bank_select[1]}} & skid_status[1])
+        | ({2{bank_select[2]}} & skid_status[2]) | ({2{bank_select[3]}} & skid_status[3]);
+    assign select_id = ({14{queue_select}} & queue_id[queue_head])
+        | ({14{bank_select[0]}} & skid_id[0]) | ({14{bank_select[1]}} & skid_id[1])
+        | ({14{bank_select[2]}} & skid_id[2]) | ({14{bank_select[3]}} & skid_id[3]);
+    assign select_data = ({256{queue_select}} & {192'd0, queue_data[queue_head]})
+        | ({256{bank_select[0]}} & skid_data[0]) | ({256{bank_select[1]}} & skid_data[1])
+        | ({256{bank_select[2]}} & skid_data[2]) | ({256{bank_select[3]}} & skid_data[3]);
 
 endmodule
