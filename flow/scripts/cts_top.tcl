@@ -331,41 +331,48 @@ proc gate_above {iterm} {
 }
 
 # The pins in front of a group: a gate's clock pin, or the input of the buffer that drives a tap's ungated
-# registers alone (the tree builder's register tree), else those registers' own clock pins where they hang on the
-# tap's net, else none. The tap's own tree is never padded, since that would delay every gate below it too: with
-# the tap buffer's input as the fallback, two taps whose registers and gates shared one tree got delays meant for
-# their registers alone, and the groups' spread grew from 220 to 563 ps (top-grt-7c).
+# registers alone (clkbuf_tap_N_regs, or the tree builder's own register tree) anywhere in the tap's tree, else the
+# tap's loads where no gate hangs below it, else those registers' own clock pins where they hang on the tap's net,
+# else none. A tap's tree with gates below it is never padded as a whole, since that would delay the gates too:
+# with the tap buffer's input as the fallback, two taps' gates got delays meant for their registers alone, and
+# the groups' spread grew from 220 to 563 ps (top-grt-7c).
 proc group_root {key} {
     set block [ord::get_db_block]
     if {[$block findInst $key] ne "NULL" && [string match ICG* [[[$block findInst $key] getMaster] getName]]} {
         return [list $key/CLK]
     }
-    set tap [$block findNet $key]
     set registers {}
-    foreach iterm [$tap getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set load [$iterm getInst]
-        set master [[$load getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
-            # A pad chain from the first round stands in front of the register tree
-            set buffer $load
-            while {[string match clkbuf_pad* [$buffer getName]]} {
-                set next [lmap sink [[[$buffer findITerm Y] getNet] getITerms] {
-                    expr {[$sink isInputSignal] ? [$sink getInst] : [continue]}}]
-                if {[llength $next] != 1} {
-                    break
+    set tap [$block findNet $key]
+    set gated 0
+    set nets [list $tap]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
                 }
-                set buffer [lindex $next 0]
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[regexp {^(BUF|INV)} $master]} {
+                    set output [[$load findITerm Y] getNet]
+                    if {[string match *_regs* [$output getName]]} {
+                        return [list [$load getName]/A]
+                    }
+                    lappend next $output
+                } elseif {[string match ICG* $master]} {
+                    set gated 1
+                } elseif {$net eq $tap && ![[$load getMaster] isBlock]} {
+                    lappend registers [$load getName]/[[$iterm getMTerm] getName]
+                }
             }
-            if {[regexp {^(BUF|INV)} [[$buffer getMaster] getName]]
-                && [string match *_regs* [[[$buffer findITerm Y] getNet] getName]]} {
-                return [list [$load getName]/A]
-            }
-        } elseif {![string match ICG* $master] && ![[$load getMaster] isBlock]} {
-            lappend registers [$load getName]/[[$iterm getMTerm] getName]
         }
+        set nets $next
+    }
+    # A tap with registers alone is padded at its tree's root
+    if {!$gated} {
+        return [lmap iterm [$tap getITerms] {
+            expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
     }
     return $registers
 }

@@ -118,13 +118,17 @@ slice, the bank through global placement with the flow's own checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), `signoff run --early` on every level, the floorplan and
 scan target check (`tests/floorplan_check`), a scan shift through every chain
-of the bank's netlist (`tests/scan_shift`) and the four-state reset simulation
-(`tests/reset_xcheck`).
+of the bank's netlist (`tests/scan_shift`), the four-state reset simulation
+(`tests/reset_xcheck`) and a random co-simulation of the response station S2
+against its form before its choice was registered a cycle ahead
+(`tests/rsp_station_equiv`).
 
 `make layout` takes every level to GDS, the partitions first with their views
 for the top, and `make signoff` then runs `signoff run` on each level and our
-own checks. With `make -j3 signoff THREADS=5` the two partitions build side by
+own checks. With `make -j2 signoff THREADS=7` the two partitions build side by
 side, each is signed off as soon as its layout stands, and the top follows.
+From an empty `build/` the partitions take about 1.5 hours to their sign-off
+(release-1).
 Our own checks are scan shift through every chain of each level's final netlist,
 flat timing of the slice at SS, TT and FF in both modes (`tests/flat_timing`),
 the final-layout targets (`tests/layout_targets`: utilization, SLVT share,
@@ -189,5 +193,5 @@ package) for the protocol models.
 | `flow/` | constraints by level and mode, and the Yosys and OpenROAD scripts, one a stage |
 | `signoff/`, `designs/` | the sign-off configurations, locked limits and design descriptions |
 | `doc/` | the specification, interface, partition notes, floorplan, budgets, review table and integration notes |
-| `tests/` | our own checks (floorplan, layout targets, scan shift, flat timing, reset simulation) and their test inputs |
+| `tests/` | our own checks (floorplan, layout targets, scan shift, flat timing, reset simulation, S2 co-simulation) and their test inputs |
 | `runs/` | the run table, run records and layout pictures |
