@@ -668,7 +668,12 @@ bank routing record). From here an RTL change needs a reason from a report, a
 review finding or a failing test, and the change and its reason are recorded
 in the runs.
 
-Since the freeze the top has taken one change (commit ``d6a16fb``): it drives
-the bits of ``dec_wb_entry`` and ``epoch_floor`` that the tag holds constant
-from constants of its own, because the first sign-off of the slice found top
-registers and paths fed from those tied pins (the runs' fourth pass record).
+Since the freeze the top has taken two changes. The first (commit
+``d6a16fb``) drives the bits of ``dec_wb_entry`` and ``epoch_floor`` that the
+tag holds constant from constants of its own, because the first sign-off of
+the slice found top registers and paths fed from those tied pins (the runs'
+fourth pass record). The second (commit ``74b1786``) has S2 make its choice a
+cycle early from the next skid and queue counts and register it one-hot,
+because the top's global route missed setup by 142.6 to 215.9 ps on the paths
+from S2's round robin through the select tree to the response registers (the
+runs' seventh pass record, top). Latency and throughput are unchanged.

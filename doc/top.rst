@@ -265,8 +265,8 @@ is chosen in the cycle it reaches its skid, which is what keeps the load at 11
 cycles. The choice depends only on the skid and queue counts and the
 round-robin pointer, so S2 makes it a cycle early from their next values and
 registers it as a one-hot select (``bank_select``, ``queue_select``). The
-select mux and the output register's clock gate then start at flops, which
-took the response paths off the top's worst list (runs/seventh_pass_top.rst).
+select mux and the output register's clock gate then start at flops
+(runs/seventh_pass_top.rst).
 ``tests/rsp_station_equiv`` runs S2 against its earlier form, which chose in
 the same cycle, for two million cycles of random traffic. S2 passes ``out_data`` through unchanged, so a bank must drive zero data
 on acknowledges. ``rsp_credit`` is registered in the east strip before it

@@ -849,6 +849,186 @@ an estimate.
      - not reached
      - n/a
      - n/a
+   * - release-1
+     - all levels
+     - ``make -j2 signoff THREADS=7`` from a clean clone of d2e12cf; both partitions signed off (as bank-signoff-9 and tag-signoff-10, item for item), the top stopped in its detailed route at 11,304 violations (runs/release_runs.rst)
+     - top -142.6 at global route
+     - -8,881
+     - top -1.7 at FF
+     - 138
+     - not reached
+     - 28,685 / 66,135
+   * - bank-grt-8a
+     - ``l2s_bank``
+     - global route; clock leaves cut, first fixes (runs/seventh_pass_partitions.rst)
+     - -110.0
+     - -954
+     - -57.4 at FF
+     - 566
+     - n/a
+     - 20,037 / not counted
+   * - bank-grt-8b
+     - ``l2s_bank``
+     - global route; the fixes continued as bank-pass7
+     - -128.2
+     - -1,063
+     - -54.4 at FF
+     - 559
+     - n/a
+     - 20,037 / not counted
+   * - bank-pass7
+     - ``l2s_bank``
+     - full flow to views and GDS
+     - -55.9
+     - -290.5
+     - -15.3 at FF
+     - 559
+     - 11 route, 11 ECO markers
+     - 20,037 / 29,451
+   * - tag-pass7
+     - ``l2s_tag``
+     - tag-pass6's route with the new ECO, to views and GDS
+     - +8.2
+     - 0
+     - -0.4 at FF
+     - 0
+     - 0
+     - 14,805 / 20,162
+   * - bank-signoff-10
+     - ``l2s_bank``
+     - sign-off of bank-pass7: ``SIGNOFF OPEN``, 21 passed; routing, DRC, LVS, slack, clocks (port skew 48.6 ps), electrical open; clock slew passes (40.0 ps)
+     - -55.8
+     - -286.6
+     - -14.6 at FF
+     - 559
+     - 4 (deck), 12 router markers
+     - 20,037 / 29,451
+   * - tag-signoff-11
+     - ``l2s_tag``
+     - sign-off of tag-pass7: ``SIGNOFF OPEN``, 26 passed; hold open
+     - passes
+     - 0
+     - -0.4 at FF
+     - 0
+     - 0
+     - 14,805 / 20,162
+   * - layout-targets-5
+     - all levels
+     - tests/layout_targets on bank-pass7, tag-pass7 and top-pass4: all pass (bank 53.2%, tag 54.1%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - scan-bank-7, scan-tag-7
+     - ``l2s_bank``, ``l2s_tag``
+     - tests/scan_shift on the seventh pass's final netlists: 8 chains and 8,580 flops, 6 chains and 3,721 flops, both pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - function-s2
+     - ``brant_l2s``
+     - sign-off's lock, design, bench, coverage and mutants on the slice with S2's choice registered a cycle ahead: 15 of 15, 99.72% / 99.19%, 29 of 30 and 20 of 20 (runs/seventh_pass_top.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-grt-7a
+     - ``brant_l2s``
+     - global route; no rows in the channels north of the spine (runs/seventh_pass_top.rst)
+     - -215.9
+     - -12,488
+     - -2.4 at FF, -4.8 at SS
+     - 35
+     - n/a
+     - 28,685 / 65,707
+   * - top-grt-7b
+     - ``brant_l2s``
+     - global route; 7a with the response output registers left to the placer
+     - -126.8
+     - -12,196
+     - -11.0 at FF, -6.1 at SS
+     - 0
+     - n/a
+     - 28,685 / 64,666
+   * - top-grt-7c
+     - ``brant_l2s``
+     - global route; 7b with S2's choice registered a cycle ahead; the tree's balancing padded two tap buffers
+     - -265.0
+     - -27,708
+     - -3.7 at FF
+     - 0
+     - n/a
+     - 29,522 / 72,275
+   * - top-grt-7d
+     - ``brant_l2s``
+     - global route; 7c with tap buffers never padded
+     - -135.7
+     - -9,213
+     - -8.3 at FF, -6.9 at SS
+     - 0
+     - n/a
+     - 29,522 / 65,383
+   * - top-grt-7e
+     - ``brant_l2s``
+     - global route; 7d with each tap's registers on their own buffer and the response registers 150 um in from the east edge
+     - -95.4
+     - -5,964
+     - -4.7 at FF, -5.1 at SS
+     - 0
+     - n/a
+     - 29,522 / 65,465
+   * - top-route-7e
+     - ``brant_l2s``
+     - detailed route and final report of top-grt-7e: no violation after nine passes, 63 minutes at six threads
+     - -166.4
+     - -13,394
+     - -17.6 at FF, -30.0 at SS
+     - 0
+     - 0 router violations
+     - 29,522 / 65,460
+   * - top-signoff-4p
+     - ``brant_l2s``
+     - routing, LVS, parasitics, slack, clocks, electrical and constrained checks on top-route-7e: routing passes (the pending row then failed the run), clock slew passes, port skew 94.3 ps on 5, LVS 1 short, 13 slew pins
+     - -166.4
+     - -13,450
+     - -20.4 at FF, -29.3 at SS
+     - 0
+     - DRC not run
+     - 29,522 / 65,460
+   * - top-grt-7f
+     - ``brant_l2s``
+     - S1's registers held at the middle of the spine; its tree stage stopped at its end when its script was changed during the run
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - 29,522 / not counted
+   * - top-grt-7g
+     - ``brant_l2s``
+     - global route; 7f's placement with this branch's tree script
+     - -393.7
+     - -26,076
+     - -7.9 at FF, -8.0 at SS
+     - 827 (x = 300 to 360 um)
+     - n/a
+     - 29,522 / 66,736
+   * - top-grt-7h
+     - ``brant_l2s``
+     - global route; this commit's scripts (7e's placement, 7g's tree script) on the sixth pass's partition views
+     - -86.5
+     - -5,843
+     - -6.1 at FF, -4.9 at SS
+     - 0
+     - n/a
+     - 29,522 / 65,245
 
 Records:
 
@@ -893,3 +1073,12 @@ Records:
   pass's (top-grt-6i).
 * `Sixth pass, hand-off <sixth_pass_hand_off.rst>`_: the slice's stream
   without repeated shapes (gds-repeats-1) and the release target's order.
+* `Seventh pass, the partitions <seventh_pass_partitions.rst>`_: the bank's
+  clock leaves, its read gates' channel nets, quarter 2's markers, the
+  ``cmd_data`` timing and the tag's hold, bank-pass7 and tag-pass7 and their
+  sign-off (bank-signoff-10, tag-signoff-11).
+* `Seventh pass, the top <seventh_pass_top.rst>`_: the channels north of the
+  spine, the response path and S2's change, the tree's balancing, S1's
+  command bus (top-grt-7a to -7h), and top-grt-7e through the detailed route
+  (top-route-7e, top-signoff-4p).
+* `Release runs <release_runs.rst>`_: release-1.

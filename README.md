@@ -12,53 +12,59 @@ on the north edge.
 
 ## Status
 
-No level is signed off, and release 1.0 has not been declared: its release
-run, `make signoff` from a clean checkout, has not been made. The RTL is frozen
-(see the specification's *RTL freeze*). Every level has been taken to GDS and
-through the whole sign-off command.
+No level is signed off, and release 1.0 has not been declared. The first
+release run (release-1, `make -j2 signoff THREADS=7` in a clean clone of
+commit d2e12cf with an empty `build/`) rebuilt both partitions, whose sign-off
+reports came out item for item as bank-signoff-9's and tag-signoff-10's. Its
+top went into the detailed route with a global-route overflow of 138, stood at
+11,304 violations in the third pass and was stopped, so it gave no verdict for
+the top and ran none of our own checks (runs/release_runs.rst). The RTL is
+frozen (see the specification's *RTL freeze*), with one change since: S2
+registers its choice a cycle ahead (below).
 
-The partitions' layouts are those of the sixth pass (bank-pass6, tag-pass6),
-which this commit's scripts rebuild stage for stage. Their whole sign-off runs
-end `SIGNOFF OPEN`: the tag with 27 checks passed and only hold open (-7.3 ps
-at FF on three endpoints, tag-signoff-10), the bank with 23 passed and
-routing, LVS, slack, clock slew and the slew limit open (bank-signoff-9). The
-slice's layout figures are still those of top-pass4 (commit 3a3c3c4, signed
-off in top-signoff-3), built on the second pass's partition views; the top
-has not yet been rebuilt and routed on the new partitions.
+The partitions' layouts are those of the seventh pass (bank-pass7,
+tag-pass7, runs/seventh_pass_partitions.rst). The tag ends `SIGNOFF OPEN`
+with 26 checks passed and only hold open (-0.4 ps at FF on one endpoint,
+tag-signoff-11). In the bank the clock leaves are now cut to 20 um, and clock
+slew passes (40.0 ps, from 249.5 ps on 478 pins), but setup fell to -55.8 ps
+and the port-register skew (48.6 ps) and four DRC markers are new misses;
+bank-signoff-10 ends `SIGNOFF OPEN` with 21 passed and routing, DRC, LVS,
+slack, clocks and the slew limit open. tag-pass7's placement and tree stages
+were taken over from tag-pass6, and make's rebuild of them has not been run.
+
+The top was worked on at global route, on the sixth pass's partition views
+(runs/seventh_pass_top.rst). Removing the rows of the channels north of the
+spine, holding the response output registers 150 um in from the east edge,
+registering S2's choice a cycle ahead and mending the tree's balancing took
+the global route from an overflow of 138 and setup -142.6 ps at SS
+(top-grt-6i) to no overflow and -95.4 ps (top-grt-7e). That layout routed with
+no violation in nine passes and 63 minutes (top-route-7e), and a partial
+sign-off of it (top-signoff-4p) passes routing, clock slew, capacitance and
+the constraints, with setup -166.4 ps at SS (265 endpoints), hold -29.3 ps on
+9 endpoints, 13 slew pins, port-register skew 94.3 ps on 5 registers and one
+LVS short. This commit's scripts give no overflow, setup -86.5 ps at SS, hold
+-6.1 ps at FF and port registers within 39.6 ps of the mean at global route
+(top-grt-7h), which has not been routed. The slice's
+figures in the table below that name top-pass4 are still those of the layout
+signed off in top-signoff-3; the top has not been rebuilt on the seventh
+pass's partitions.
 
 Closed: the bench, coverage, mutants and gate-level simulation at every level;
 equivalence and crossings at every level; DRC, LVS, routing, setup, clock
-slew, port-register skew and the slew limit in the tag; DRC, scan-out timing,
-port-register skew and the die-area goal in the bank; static drop at every
-level; scan shift through every chain of every level; the reset simulation;
-utilization, the SLVT share, the channels and the outline's shape
-(layout-targets-4).
+slew, port-register skew, the slew limit and capacitance in the tag; clock
+slew, capacitance, scan-out timing and the die-area goal in the bank; static
+drop at every level; scan shift through every chain of every level
+(scan-bank-7, scan-tag-7 on the seventh pass's netlists); the reset
+simulation; utilization, the SLVT share, the channels and the outline's shape
+(layout-targets-5).
 
 Open, each with its figure below and its row in `signoff/pending`: setup in
-the bank (-20.5 ps) and the top, hold at every level, clock slew in the bank
-and the top, port-register skew at the top, the slew limit in the bank and
-the top, the bank's 14 router markers and 3 LVS shorts at the mouths of two
-channels, the top's markers at the tag's south edge (top-pass4), global-route
-overflow in the bank (519), the slice's die-area goal, and flat timing of the
-slice.
-
-The sixth pass (runs/sixth_pass_partitions.rst, runs/sixth_pass_top.rst)
-kept the bank's grid clear of its pin edge, sized the drivers of its channel
-nets at placement, and made its ECO converge (13 router markers in 41 minutes,
-where the fifth pass's was stopped at 35,238). In the tag, the memory feeds'
-tap buffers were found to cause the fifth pass's worse rebuild and were taken
-out. On the fifth pass's partition views, the top's global route with the
-fifth pass's clock and wires had no overflow and no net across the tag for
-the first time (top-grt-6a, setup -128.7 ps at SS with the constraints read
-after the parasitics, as sign-off reads them). This commit's placement changes
-(the tag's corner looked for after legal placement, the west chains' pins
-below the west strip) took placed setup to +1.0 ps, but their global route
-overflowed by 165 at the channel's mouth, with setup -298.3 ps from the same
-response select paths detouring (top-grt-6d), so the spine is at its
-capacity. On the sixth pass's partition views the same scripts give an
-overflow of 138 and setup -142.6 ps at SS, with the partitions' registers
-within 18.6 ps of the top's and 5,848 hold buffers (top-grt-6i). None of
-this has been through the top's detailed route.
+the bank and the top, hold at every level, port-register skew in the bank and
+the top, the slew limit in the bank and the top, the bank's 12 router
+markers, 4 DRC markers and 3 LVS shorts at quarter 2's channels, the top's
+LVS short and its DRC (top-pass4's markers; the deck has not been run on
+top-route-7e), global-route overflow in the bank (559), the slice's die-area
+goal, and flat timing of the slice.
 
 ## Targets and results
 
@@ -68,25 +74,25 @@ this has been through the top's detailed route.
 | Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-6, `+test=latency` (bench-3 the same) |
 | Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-3, `+test=drain` |
 | One-bank stream of loads and full-sector stores (design review row 26) | no target of its own; listed as an open review finding | 1,000 requests took 1,247 cycles with a quarter stores and 1,382 with half, longest load 29 cycles; open, no fix yet | bench-6, `+test=review` |
-| Bench runs | all pass | 12 runs, all pass (15 of 15 items) | bench-8 on the slice; bank-signoff-9, tag-signoff-10 (15 of 15 each); bench-bank-5, bench-tag-5 |
-| Coverage | 90% of lines and branches | 99.72% lines, 99.20% branches on the slice; passes on the bank and the tag | bench-6; bank-signoff-9, tag-signoff-10 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (top-signoff-3: 26, 19); passes on the bank and the tag | mutants-5, mg-1; bank-signoff-9, tag-signoff-10 |
-| Gate-level simulation | passes | bank and tag 24 of 24 on their sixth-pass netlists; slice 24 of 24 on top-pass4's | bank-signoff-9, tag-signoff-10, mg-1 |
-| Setup at every corner and mode | no negative slack | bank -20.5 ps at SS from `cmd_data` (15 endpoints); tag passes; top -799.9 ps at SS `func` | bank-signoff-9, tag-signoff-10, top-signoff-2 |
-| Hold at every corner and mode | no negative slack | bank -17.9 ps at FF (174 endpoints), -8.9 ps at TT; tag -7.3 ps at FF (3 endpoints); top -465.7 ps at SS, -422.9 ps at FF (8,416 endpoints) | bank-signoff-9, tag-signoff-10, top-signoff-2 |
-| Clock slew | at most 60 ps (sign-off) | bank 249.5 ps on 478 pins at TT; tag passes (55.7 ps); top 232 ps on 19 pins | bank-signoff-9, tag-signoff-10, top-signoff-2 |
-| DRC, LVS | clean | tag clean; bank deck passes (48 of 240 windows), 14 router markers and 3 LVS shorts at two channel mouths; top DRC 10 markers and router check 19, all at the tag's south edge (360 of 1,798 windows drawn), LVS 2 shorts | bank-signoff-9, tag-signoff-10, top-signoff-2 |
-| Static drop | 1% in each partition, 2% at the top | bank 0.46% (VDD), 0.48% (VSS); tag 0.82%, 0.85%; top 1.27%, 1.96%; all pass | bank-signoff-9, tag-signoff-10, top-signoff-2 |
-| Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,037 synthesized, 28,471 final | bank-pass6 (bank-signoff-9) |
-| Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,805 synthesized, 20,161 final | tag-pass6 (tag-signoff-10) |
-| Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 28,685 synthesized, 67,037 final | top-pass4 |
-| Utilization | bank 52%, tag 54% on the final layout | bank 51.1%, tag 54.0%, both within 2 points | layout-targets-4 on bank-pass6 and tag-pass6 |
-| SLVT share | at most 35% | bank 1.4%, tag 1.6%, top 1.4%, slice 1.4% | layout-targets-4 (bank-pass6, tag-pass6, top-pass4) |
+| Bench runs | all pass | 12 runs, all pass (15 of 15 items) | function-s2 on the slice with S2's change (bench-8 before it); bank-signoff-10, tag-signoff-11 (15 of 15 each) |
+| Coverage | 90% of lines and branches | 99.72% lines, 99.19% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | function-s2; bank-signoff-10, tag-signoff-11 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 26 of 30, 18 of 20 | function-s2; bank-signoff-10, tag-signoff-11 |
+| Gate-level simulation | passes | bank and tag 24 of 24 on their seventh-pass netlists; slice 24 of 24 on top-pass4's, before S2's change | bank-signoff-10, tag-signoff-11, mg-1 |
+| Setup at every corner and mode | no negative slack | bank -55.8 ps at SS from `cmd_data` (29 endpoints); tag passes; top -166.4 ps at SS `func` (265 endpoints) on top-route-7e | bank-signoff-10, tag-signoff-11, top-signoff-4p |
+| Hold at every corner and mode | no negative slack | bank -14.6 ps at FF (121 endpoints), -5.4 ps at TT, -2.5 ps at SS; tag -0.4 ps at FF (1 endpoint); top -29.3 ps at SS, -20.4 ps at FF (9 endpoints) on top-route-7e | bank-signoff-10, tag-signoff-11, top-signoff-4p |
+| Clock slew | at most 60 ps (sign-off) | bank 40.0 ps, tag 55.8 ps, top 33.8 ps on top-route-7e, all pass | bank-signoff-10, tag-signoff-11, top-signoff-4p |
+| DRC, LVS | clean | tag clean; bank 4 DRC markers (48 of 240 windows), 12 router markers and 3 LVS shorts at quarter 2's channels; top-route-7e router check clean, LVS 1 short, DRC not run (top-pass4: 10 markers at the tag's south edge) | bank-signoff-10, tag-signoff-11, top-signoff-4p, top-signoff-2 |
+| Static drop | 1% in each partition, 2% at the top | bank 0.53% (VDD), 0.47% (VSS); tag 0.82%, 0.85%; top 1.27%, 1.96%; all pass | bank-signoff-10, tag-signoff-11, top-signoff-2 |
+| Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,037 synthesized, 29,451 final | bank-pass7 (bank-signoff-10) |
+| Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,805 synthesized, 20,162 final | tag-pass7 (tag-signoff-11) |
+| Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 29,522 synthesized with S2's change (28,685 before), 65,460 routed | top-grt-7e, top-route-7e |
+| Utilization | bank 52%, tag 54% on the final layout | bank 53.2%, tag 54.1%, both within 2 points | layout-targets-5 on bank-pass7 and tag-pass7 |
+| SLVT share | at most 35% | bank 1.7%, tag 1.6%, top 1.4%, slice 1.6% | layout-targets-5 (bank-pass7, tag-pass7, top-pass4) |
 | Die area (the limits' goal) | bank at most 23,100 um2, tag 8,250, slice 169,000 | bank 193.43 x 119.34 um (23,084 um2), tag 69.98 x 117.45 um (8,219), both pass; slice 570.7 x 300.2 um (171,324), over, not yet rebuilt on the smaller partitions (567.97 x 295.92 um, 168,074 um2, on the fifth pass's partitions at global route) | bank-signoff-9, tag-signoff-10, top-pass4; top-grt-6a |
 | Outline | about 2:1 | 570.7 x 300.2 um (1.90:1) | layout-targets-2 |
 | Plain channels | at most 12 um | 5.95 and 6.04 um | layout-targets-2 |
-| Bank global route | no overflow | 519, mostly M4 where the grid's via stacks narrow the gcells (bank-pass5: 629) | bank-pass6 |
-| Top global route | no overflow | 1,434 (top-pass4); on the fifth pass's partition views none with the fifth pass's placement and 165 with this commit's; 138 with this commit's on the sixth pass's views, setup -142.6 ps at SS | top-pass4; top-grt-6a, top-grt-6d, top-grt-6i |
+| Bank global route | no overflow | 559 (bank-pass6: 519) | bank-pass7 |
+| Top global route | no overflow | none, setup -86.5 ps at SS on the sixth pass's partition views (top-grt-6i: 138, -142.6 ps; top-pass4: 1,434) | top-grt-7h |
 | Flat timing of the slice | no negative slack | setup -799.9 ps at SS `func` (1,669 endpoints), hold -478.8 ps at SS, -429.7 ps at FF | flat-2 (top-pass4 with bank-signoff-4 and tag-signoff-5) |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
@@ -103,7 +109,10 @@ fourth in [runs/fourth_pass.rst](runs/fourth_pass.rst), the fifth in
 [runs/fifth_pass_partitions.rst](runs/fifth_pass_partitions.rst), and the
 sixth in [runs/sixth_pass_partitions.rst](runs/sixth_pass_partitions.rst),
 [runs/sixth_pass_top.rst](runs/sixth_pass_top.rst) and
-[runs/sixth_pass_hand_off.rst](runs/sixth_pass_hand_off.rst). The bench,
+[runs/sixth_pass_hand_off.rst](runs/sixth_pass_hand_off.rst), the seventh in
+[runs/seventh_pass_partitions.rst](runs/seventh_pass_partitions.rst) and
+[runs/seventh_pass_top.rst](runs/seventh_pass_top.rst), and the release runs in
+[runs/release_runs.rst](runs/release_runs.rst). The bench,
 mutant and model runs are in [runs/bench_closure.rst](runs/bench_closure.rst).
 
 ## Tests
