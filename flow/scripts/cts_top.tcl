@@ -330,25 +330,51 @@ proc gate_above {iterm} {
     return ""
 }
 
-# The pin in front of a group: a gate's clock pin, or the input of the buffer that drives a tap's ungated
-# registers alone (the tree builder's register tree), else the tap buffer's own input
+# The pins in front of a group: a gate's clock pin, or the input of the buffer that drives a tap's ungated
+# registers alone (clkbuf_tap_N_regs, or the tree builder's own register tree) anywhere in the tap's tree, else the
+# tap's loads where no gate hangs below it, else those registers' own clock pins where they hang on the tap's net,
+# else none. A tap's tree with gates below it is never padded as a whole, since that would delay the gates too:
+# with the tap buffer's input as the fallback, two taps' gates got delays meant for their registers alone, and
+# the groups' spread grew from 220 to 563 ps (top-grt-7c).
 proc group_root {key} {
     set block [ord::get_db_block]
     if {[$block findInst $key] ne "NULL" && [string match ICG* [[[$block findInst $key] getMaster] getName]]} {
-        return $key/CLK
+        return [list $key/CLK]
     }
+    set registers {}
     set tap [$block findNet $key]
-    foreach iterm [$tap getITerms] {
-        if {[$iterm isInputSignal]} {
-            set load [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] && [string match *_regs* \
-                [[[$load findITerm Y] getNet] getName]]} {
-                return [$load getName]/A
+    set gated 0
+    set nets [list $tap]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[regexp {^(BUF|INV)} $master]} {
+                    set output [[$load findITerm Y] getNet]
+                    if {[string match *_regs* [$output getName]]} {
+                        return [list [$load getName]/A]
+                    }
+                    lappend next $output
+                } elseif {[string match ICG* $master]} {
+                    set gated 1
+                } elseif {$net eq $tap && ![[$load getMaster] isBlock]} {
+                    lappend registers [$load getName]/[[$iterm getMTerm] getName]
+                }
             }
         }
+        set nets $next
     }
-    set driver [[$tap getFirstOutput] getInst]
-    return [$driver getName]/A
+    # A tap with registers alone is padded at its tree's root
+    if {!$gated} {
+        return [lmap iterm [$tap getITerms] {
+            expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+    }
+    return $registers
 }
 
 proc spread {values} {
@@ -466,6 +492,7 @@ proc clock_tree_synthesis {args} {
     # Equal depth: a tap nearer the root gets buffers at its own point for the levels it lacks
     set deepest [tcl::mathfunc::max {*}[lmap {index entry} $tap_nets {lindex $entry 1}]]
     set tap_of [dict create]
+    set register_nets {}
     foreach tap $taps {
         lassign $tap index point members
         lassign [dict get $tap_nets $index] net depth
@@ -481,6 +508,24 @@ proc clock_tree_synthesis {args} {
             $iterm connect $net
             dict set tap_of [[$iterm getInst] getName] [$net getName]
         }
+        # A tap's ungated registers get a buffer of their own ahead of the gates, so that the balancing below can
+        # delay them apart from the gates. Left to the tree builder, one tap's registers and gates shared a tree,
+        # and its registers stayed 200 ps ahead of the rest (top-grt-7d).
+        set registers {}
+        foreach member $members {
+            set iterm [lindex $member 0]
+            if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend registers $iterm
+            }
+        }
+        if {[llength $registers] && [llength $registers] < [llength $members]} {
+            set register_net [clock_buffer clkbuf_tap_${index}_regs BUFx12_ASAP7_75t_L $net $point]
+            foreach iterm $registers {
+                $iterm disconnect
+                $iterm connect $register_net
+            }
+            lappend register_nets $register_net
+        }
         puts [format "cts: tap %d at (%.1f, %.1f) with %d loads, depth %d" $index \
             [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]] [llength $members] $depth]
     }
@@ -491,6 +536,9 @@ proc clock_tree_synthesis {args} {
     set local_nets {}
     foreach {index entry} $tap_nets {
         lappend local_nets [[lindex $entry 0] getName]
+    }
+    foreach register_net $register_nets {
+        lappend local_nets [$register_net getName]
     }
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -529,9 +577,12 @@ proc clock_tree_synthesis {args} {
         dict for {key mean} $means {
             set aim [expr {[dict exists $leading $key] ? $target - $settings(input_register_lead) : $target}]
             set count [expr {int(round(($aim - $mean) / 25.0))}]
-            if {$count > 0} {
-                pad_clock [list [group_root $key]] $count
+            set roots [group_root $key]
+            if {$count > 0 && [llength $roots]} {
+                pad_clock $roots $count
                 incr padded $count
+            } elseif {$count > 0} {
+                puts [format "cts: group %s at %.1f ps has no pin of its own to pad" $key $mean]
             }
         }
         detailed_placement
