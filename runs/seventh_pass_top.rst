@@ -320,7 +320,7 @@ checks on that layout, with the sixth pass's partition views and streams
      - -166.4 ps, 265 endpoints; -16.3 ps at ``rsp_link_up``
    * - Hold
      - -465.7 ps at SS, -422.9 ps at FF, 8,416 endpoints
-     - -29.3 ps at SS, -20.4 ps at FF, 9 endpoints, all at ``scan_in[13]``'s first SI
+     - -29.3 ps at SS, -20.4 ps at FF (9 endpoints), worst at ``scan_in[13]``'s first SI
    * - Clock slew at TT
      - 232 ps on 19 pins
      - passes, 33.8 ps

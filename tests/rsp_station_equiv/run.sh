@@ -15,7 +15,7 @@ fi
 
 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" -o sim \
     --top-module tb_rsp_station_equiv \
-    "$root/tests/rsp_station_equiv/tb_rsp_station_equiv.sv" "$root/tests/rsp_station_equiv/icg_model.v" \
+    "$root/tests/rsp_station_equiv/tb_rsp_station_equiv.sv" "$root/tests/scan_shift/clock_gate.v" \
     "$root/tests/cases/l2s_rsp_station_before.v" "$station" "$root/rtl/common/clock_gate.v" \
     > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 
