@@ -1029,6 +1029,15 @@ an estimate.
      - 0
      - n/a
      - 29,522 / 65,245
+   * - gatesim-s2
+     - ``brant_l2s``
+     - sign-off's gate-level simulation of the slice with S2's change, on top-route-7e's synthesized and final netlists: 24 of 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 

@@ -65,6 +65,8 @@ ways:
   survivor is S1's row bit 5 as before. The latency run gives 11 cycles on
   each bank, throughput 1,000 requests in 1,000 cycles, and the drain 4,241
   cycles, as before.
+* gatesim-s2, the sign-off's gate-level simulation of the slice on
+  top-route-7e's synthesized and final netlists: 24 of 24 items pass.
 * The top synthesizes to 29,522 cells (28,685 before).
 
 The tree's balancing

@@ -77,7 +77,7 @@ goal, and flat timing of the slice.
 | Bench runs | all pass | 12 runs, all pass (15 of 15 items) | function-s2 on the slice with S2's change (bench-8 before it); bank-signoff-10, tag-signoff-11 (15 of 15 each) |
 | Coverage | 90% of lines and branches | 99.72% lines, 99.19% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | function-s2; bank-signoff-10, tag-signoff-11 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 26 of 30, 18 of 20 | function-s2; bank-signoff-10, tag-signoff-11 |
-| Gate-level simulation | passes | bank and tag 24 of 24 on their seventh-pass netlists; slice 24 of 24 on top-pass4's, before S2's change | bank-signoff-10, tag-signoff-11, mg-1 |
+| Gate-level simulation | passes | bank and tag 24 of 24 on their seventh-pass netlists; slice 24 of 24 with S2's change, on top-route-7e's synthesized and final netlists | bank-signoff-10, tag-signoff-11, gatesim-s2 |
 | Setup at every corner and mode | no negative slack | bank -55.8 ps at SS from `cmd_data` (29 endpoints); tag passes; top -166.4 ps at SS `func` (265 endpoints) on top-route-7e | bank-signoff-10, tag-signoff-11, top-signoff-4p |
 | Hold at every corner and mode | no negative slack | bank -14.6 ps at FF (121 endpoints), -5.4 ps at TT, -2.5 ps at SS; tag -0.4 ps at FF (1 endpoint); top -29.3 ps at SS, -20.4 ps at FF (9 endpoints) on top-route-7e | bank-signoff-10, tag-signoff-11, top-signoff-4p |
 | Clock slew | at most 60 ps (sign-off) | bank 40.0 ps, tag 55.8 ps, top 33.8 ps on top-route-7e, all pass | bank-signoff-10, tag-signoff-11, top-signoff-4p |
