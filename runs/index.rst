@@ -1038,6 +1038,15 @@ an estimate.
      - n/a
      - n/a
      - n/a
+   * - top-route-7h
+     - ``brant_l2s``
+     - detailed route of top-grt-7h, stopped in its second pass (12,988 violations at 70%) to land
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 29,522 / 65,245
 
 Records:
 

@@ -273,8 +273,11 @@ of the pass:
     FF: setup 98.5 (tns 0.0), hold -6.1 (tns -226.5)
     SS: top registers 660.1 to 725.1 ps, mean 699.7; 591 port registers -39.6 to +17.1 ps from the mean
 
-It has not been routed. With the 71 ps that top-grt-7e lost from its global
-route to its extraction, it would still miss setup. S1's
+Its detailed route (top-route-7h, six threads) was started and stopped in its
+second pass, to land: the first pass ended at 31,852 violations (top-route-7e:
+31,654), and the second stood at 12,988 at 70%. It gave no routed figure. With
+the 71 ps that top-grt-7e lost from its global route to its extraction, 7h
+would still miss setup. S1's
 bus needs a spot outside the spine's middle or a second register stage for
 the far banks, which is not tried yet.
 

@@ -44,7 +44,7 @@ the constraints, with setup -166.4 ps at SS (265 endpoints), hold -29.3 ps on
 9 endpoints, 13 slew pins, port-register skew 94.3 ps on 5 registers and one
 LVS short. This commit's scripts give no overflow, setup -86.5 ps at SS, hold
 -6.1 ps at FF and port registers within 39.6 ps of the mean at global route
-(top-grt-7h), which has not been routed. The slice's
+(top-grt-7h); its detailed route was stopped in its second pass. The slice's
 figures in the table below that name top-pass4 are still those of the layout
 signed off in top-signoff-3; the top has not been rebuilt on the seventh
 pass's partitions.
