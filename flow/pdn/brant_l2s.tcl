@@ -36,15 +36,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Every partition has its pins on one edge on M5, and the grid must keep clear of them. An M8 strap across the tag's
 # edge took an M7-M8 via and M7 stubs below the tag, and the stacks it dropped onto the M5 straps under the tag
 # stretched them to 0.1 um from the tag's pins (10 DRC markers, 19 router markers and an LVS short in top-pass4).
-# So an M8 strap that crosses a pin edge is cut along that partition and 10 um either side, which also covers the
-# channels. The core grid's M5 straps then stop short of the edge by a halo that ends them in the middle of the
-# first gap between M8 straps at least 0.4 um away: a strap that ends under an M8 strap takes a stack squeezed
-# into the overlap, with pads of one cut.
+# So every M8 strap that crosses a pin edge, or stands within stack_reach of it outside the partition, is cut along
+# that partition and 10 um either side, which also covers the channels, and no M5-M8 stack stands nearer a pin edge
+# than that. The core grid's M5 straps run on to the clearance from the edge, with their stacks down to the rails:
+# release-2 ended them in an M8 gap up to 2.7 um short of the edge, and the rows left between fed only through
+# their rails from the spine's ends read a static drop of 37%.
 set block     [ord::get_db_block]
 set die       [$block getDieArea]
 set core_y    [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set step      [expr {$strap_pitch / 2}]
 set clearance 0.4
+set stack_reach 2.0
 set cuts      {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -62,27 +64,24 @@ foreach inst [$block getInsts] {
     set side [expr {[tcl::mathfunc::min {*}$pin_y] - $south < 1.0 ? "south" : "north"}]
     set edge [expr {$side eq "south" ? $south : $north}]
 
-    set first [expr {int(floor(($edge - $core_y - $strap_offset) / $step)) - 1}]
-    foreach strap [list $first [expr {$first + 1}] [expr {$first + 2}]] {
+    set first [expr {int(floor(($edge - $core_y - $strap_offset) / $step)) - 2}]
+    for {set strap $first} {$strap <= $first + 4} {incr strap} {
         set middle [expr {$core_y + $strap_offset + $strap * $step}]
-        if {abs($middle - $edge) < $strap_width / 2} {
+        set low    [expr {$middle - $strap_width / 2}]
+        set high   [expr {$middle + $strap_width / 2}]
+        # Distances from the edge: outward, away from the partition, and inward, over it
+        set outward [expr {$side eq "south" ? $edge - $high : $low - $edge}]
+        set inward  [expr {$side eq "south" ? $low - $edge : $edge - $high}]
+        if {$inward < 0 && $outward < $stack_reach} {
             set layer [[ord::get_db_tech] findLayer M8]
             set west [expr {max([$die xMin], [$box xMin] - [ord::microns_to_dbu 10.0])}]
             set east [expr {min([$die xMax], [$box xMax] + [ord::microns_to_dbu 10.0])}]
-            lappend cuts [odb::dbObstruction_create $block $layer $west \
-                [ord::microns_to_dbu [expr {$middle - $strap_width / 2}]] $east \
-                [ord::microns_to_dbu [expr {$middle + $strap_width / 2}]]]
+            lappend cuts [odb::dbObstruction_create $block $layer $west [ord::microns_to_dbu $low] $east \
+                [ord::microns_to_dbu $high]]
         }
     }
 
-    set gap [expr {$core_y + $strap_offset + $step / 2}]
-    if {$side eq "south"} {
-        set gap [expr {$gap + $step * floor(($edge - $clearance - $gap) / $step)}]
-        set halo [list 0 [expr {$edge - $gap}] 0 0]
-    } else {
-        set gap [expr {$gap + $step * ceil(($edge + $clearance - $gap) / $step)}]
-        set halo [list 0 0 0 [expr {$gap - $edge}]]
-    }
+    set halo [expr {$side eq "south" ? [list 0 $clearance 0 0] : [list 0 0 0 $clearance]}]
     puts [format "grid: %s pins %s at %.3f um, M5 halo %.3f um" [$inst getName] $side $edge [lindex [lsort -real $halo] end]]
 
     # Banks: M8 meets their M5 straps
