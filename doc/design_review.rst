@@ -331,3 +331,20 @@ Later changes
        (gls-27b, gls-27c), whose port traces equal the RTL's after reset and
        on which all 12 runs pass; 4,924 reproduced on the old netlist and RTL
        (bench-7)
+   * - 28
+     - The one link-up register drives ``req_link_up`` on the west edge,
+       ``rsp_link_up`` on the east edge and ``mem_link_up`` at the north-west
+       corner, so one of those pins always stands some 400 um from it.
+       ``rsp_link_up`` missed its output budget by 103.7 ps at SS in
+       release-2.
+     - medium
+     - Each link's output has a register of its own beside its pins, and the
+       slice's own link-up keeps its register. All four load ``ready`` in the
+       same cycle, so the ports' behaviour is unchanged, and synthesis is told
+       to keep them apart.
+     - the bench, coverage and mutants on the assembled slice; the top's
+       output timing in a layout run
+     - bench passed (function-9): 1,000 requests in 1,000 cycles, read-hit
+       latency 11 cycles at every bank and a drain of 4,241 cycles, as in
+       bench-6, with the same single surviving mutant; output timing open
+       until a layout run of the change is signed off

@@ -175,13 +175,12 @@ module brant_l2s (
         .fill_release   (dec_fill_release),
         .fill_drop      (fill_drop),
         .link_up        (link_up),
+        .req_link_up    (req_link_up),
+        .rsp_link_up    (rsp_link_up),
+        .mem_link_up    (mem_link_up),
         .req_credit     (req_credit),
         .mem_rsp_credit (mem_rsp_credit)
     );
-
-    assign req_link_up = link_up;
-    assign rsp_link_up = link_up;
-    assign mem_link_up = link_up;
 
     // Ingress
     l2s_ingress u_ingress (
