@@ -16,38 +16,6 @@ read_verilog $build/synth.v
 link_design $settings(top)
 read_constraints func
 
-# A tie cell for each constant output port
-# Synthesis gives all of a level's constants one tie cell, so that constant outputs share one net inside the level,
-# and a level above that leaves them apart reads a short across them (four of the tag's outputs in release-2).
-set block [ord::get_db_block]
-set separated 0
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set ports [$net getBTerms]
-    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    # The first port keeps the cell where nothing else is tied to it
-    if {$loads == 0} {
-        set ports [lrange $ports 1 end]
-    }
-    foreach port $ports {
-        set name [$port getName]
-        set tie [odb::dbInst_create $block [$inst getMaster] "tie_[string map {[ _ ] _} $name]"]
-        set tied [odb::dbNet_create $block "tie_[string map {[ _ ] _} $name]_net"]
-        $port disconnect
-        $port connect $tied
-        [$tie findITerm [[$output getMTerm] getName]] connect $tied
-        incr separated
-    }
-}
-puts "floorplan: $separated constant output ports given tie cells of their own"
-
 # Die, macros and pins
 source flow/floorplan/$level.tcl
 

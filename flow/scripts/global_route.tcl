@@ -6,6 +6,57 @@ set ::clock_tree_built 1
 read_constraints func
 set_wire_parasitics
 
+# A tie cell for each constant output port
+# Synthesis gives all of a level's constants one tie cell, so constant outputs share one net inside the level, and a
+# level above that leaves them apart reads a short across them (four of the tag's outputs in release-2). The copies
+# are added here beside their ports, with every other cell held where it stands: added at the floorplan, they moved
+# the tag's placement enough to cost 4.8 ps of setup and 0.03% of static drop (tag-signoff-15).
+set block [ord::get_db_block]
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set ports [$net getBTerms]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    # The first port keeps the cell where nothing else is tied to it
+    if {$loads == 0} {
+        set ports [lrange $ports 1 end]
+    }
+    foreach port $ports {
+        set name "tie_[string map {[ _ ] _} [$port getName]]"
+        set tie [odb::dbInst_create $block [$inst getMaster] $name]
+        set tied [odb::dbNet_create $block ${name}_net]
+        $port disconnect
+        $port connect $tied
+        [$tie findITerm [[$output getMTerm] getName]] connect $tied
+        set pin [[lindex [$port getBPins] 0] getBBox]
+        $tie setLocation [$pin xMin] [$pin yMin]
+        $tie setPlacementStatus PLACED
+        lappend ties $tie
+    }
+}
+if {[llength $ties]} {
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $ties $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {100 60}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "global route: [llength $ties] constant output ports given tie cells of their own"
+
 # Routing layers
 # The bank uses nothing above M5, so the top can run its buses over it on M6 and M7. Every layer keeps a quarter of
 # its tracks back for detailed routing, as the kit's own flow does.
