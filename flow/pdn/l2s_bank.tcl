@@ -24,3 +24,66 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY MX R1
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# Channel mouths
+# Five strap pairs cross a macro's pin edge at a channel's mouth (at 25.6, 59.0, 92.4, 125.8 and 176.0 um), and
+# their M2-M5 stacks stand in the strip's top rows, just where the read gates' outputs turn out of the channel. In
+# bank-signoff-11 the router shorted two of channel 2's outputs to the stacks at 59.0 um (M4, 33.75 and 34.01 um).
+# Those stacks are taken out of the top rows within a micron of every pin edge, and the rails there are fed along
+# M1 and M2 from the next pair, 5.6 um away.
+set block [ord::get_db_block]
+set mouth_rows 8
+set reach [ord::microns_to_dbu 1.0]
+set edges {}
+set strip_top Inf
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend edges [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set strip_top [expr {min($strip_top, [$box yMin])}]
+}
+set edges [lsort -unique -integer $edges]
+set floor [expr {$strip_top - [ord::microns_to_dbu [expr {0.54 + 0.27 * $mouth_rows}]]}]
+set removed 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box yMin] < $floor || [$box yMax] > $strip_top || [$box xMax] - [$box xMin] > $reach} {
+                continue
+            }
+            if {![$box isVia] && [[$box getTechLayer] getName] ni {M3 M4}} {
+                continue
+            }
+            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+            foreach edge $edges {
+                if {abs($middle - $edge) <= $reach} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: $removed stack shapes taken out of the strip's top $mouth_rows rows at [llength $edges] pin edges"
+
+# Pin edges on M5
+# M5 is free over the macros, and a gcell that straddles a pin edge lets the router run a net on M5 just inside the
+# macro. In bank-signoff-11 a read gate's output (u_array.pair_23[242]) came down there and dropped through V4 onto
+# the upper data memory's read_data[84] pin and its VDD bar at 167.68 um. A band along every pin edge, inside the
+# macro, is kept free of M5, so a net can leave M5 only outside the macro.
+set band [ord::microns_to_dbu 0.48]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $band}] [$box yMin] [$box xMax] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $band}] [$box yMax]
+    }
+}

@@ -122,6 +122,95 @@ if {[info exists settings(leaf_span)] && ![llength $settings(partitions)]} {
     puts "cts: $cut leaves longer than $settings(leaf_span) um cut, $copies leaf buffers added"
 }
 
+# Branches of the input gate
+# The input registers run the length of the strip under one gate, and each half of its tree was one BUFx16f that
+# drove 17 leaves over 85 to 97 um. Their wires made the far leaves late, more so at FF, where the cells are fast
+# and the wires are not: cmd_addr[2]'s register came 35 ps after the mean at FF and 44 ps at SS in bank-signoff-11,
+# and hold from the port then needed more delay than setup at SS could spare. A level may cap the span of the nets
+# that feed the input gate's leaves (settings(input_branch_span)), and they are cut as the leaves are.
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+if {[info exists settings(input_branch_span)] && [set gate [$block findInst u_input_gate.u_icg]] ne "NULL"} {
+    set span [ord::microns_to_dbu $settings(input_branch_span)]
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    set branches {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set loads [clock_loads $net]
+            set names [lmap iterm $loads {[$iterm getInst] getName}]
+            if {[llength $loads] > 1 && [lsearch -not -glob $names clkbuf_leaf*] < 0} {
+                lappend branches $net
+                continue
+            }
+            foreach iterm $loads {
+                if {[string match clkbuf* [[$iterm getInst] getName]]} {
+                    lappend next [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    # The copies stay within the span of the branches they join, so that the net above them gets no longer: with
+    # each copy at its run's middle that net ran 142 um along the strip's bottom, where M4 is full, and the global
+    # router took it up to the strip's top and back (bank-grt-9c, 94 ps late at SS).
+    set copies 0
+    foreach net $branches {
+        set driver [[$net getFirstOutput] getInst]
+        set feeders [lmap iterm [clock_loads [[$driver findITerm A] getNet]] {lindex [$iterm getAvgXY] 1}]
+        set west [tcl::mathfunc::min {*}$feeders]
+        set east [tcl::mathfunc::max {*}$feeders]
+        set sinks [lmap iterm [clock_loads $net] {list {*}[lrange [$iterm getAvgXY] 1 2] $iterm}]
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $span} {
+            continue
+        }
+        set runs {}
+        set run {}
+        foreach sink [lsort -integer -index 0 $sinks] {
+            if {[llength $run] && [lindex $sink 0] - [lindex $run 0 0] > $span} {
+                lappend runs $run
+                set run {}
+            }
+            lappend run $sink
+        }
+        lappend runs $run
+        set input [[$driver findITerm A] getNet]
+        set index 0
+        foreach run $runs {
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 0}]] / [llength $run]}]
+            set x [expr {min(max($x, $west), $east)}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / [llength $run]}]
+            if {$index == 0} {
+                set buffer $driver
+            } else {
+                set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_$index]
+                set output [odb::dbNet_create $block [$net getName]_$index]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $input
+                [$buffer findITerm Y] connect $output
+                foreach sink $run {
+                    [lindex $sink 2] disconnect
+                    [lindex $sink 2] connect $output
+                }
+                incr copies
+            }
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+    }
+    puts "cts: [llength $branches] branches of the input gate, $copies branch buffers added"
+}
+
 # Memories on the register tree
 # Each channel's memories are clocked from the register tree through a feed of their own: delay pads and a BUFx12
 # at the channel's mouth, fed from the nearest ungated net of the tree, then a BUFx4 at each memory's clock pin,
@@ -352,6 +441,73 @@ if {$gate ne "NULL"} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins u_input_gate.u_icg/CLK] \
         -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
         -buffer_name clkbuf_input_gate -net_name clknet_input_gate
+}
+
+# Early port registers
+# The ungated registers hang below a chain of delay buffers that the tree builder balanced before the leaves were
+# cut, and the cuts then moved the registers' mean 19 ps later at SS. Five port registers on that chain stood
+# 47.2 to 48.7 ps before the mean in bank-signoff-11 (cmd_slot_free's _32212_ at 257.1 ps, mean 305.8 ps), and
+# several output registers were 43 ps early. The estimates here see about half of that (_32212_ at -16.2 ps in
+# release-2's tree, -57.4 ps on its global route), because the gated branches' leaves gain their routed wire and the
+# chain does not. A port register earlier than the mean by more than settings(port_lead) at SS gets a BUFx12 in front
+# of its clock pin, shared by the port registers of its leaf, where the paths it launches keep 50 ps of setup.
+# A port register is found up to three buffers or inverters from its port: SDFHx1 has only QN, so an output
+# register reaches its port through an inverter and the port's buffer.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list $net]
+        for {set step 0} {$step < 3} {incr step} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    set pin [[$iterm getMTerm] getName]
+                    if {[string match SDFH* $master] && $pin eq ($input ? "D" : "QN")} {
+                        dict set found [$inst getName] [$inst findITerm CLK]
+                    } elseif {[regexp {^(BUF|INV)} $master] && $pin eq ($input ? "A" : "Y")} {
+                        lappend next [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return $found
+}
+
+if {[info exists settings(port_lead)]} {
+    set ::clock_tree_built 1
+    read_constraints func
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk SS]
+    set early [dict create]
+    set places [dict create]
+    dict for {name iterm} [port_registers] {
+        set pin [string map {[ \\[ ] \\]} $name]
+        if {[pin_arrival $pin/CLK] < $mean - $settings(port_lead) && [get_property [get_pins $pin/QN] slack_max] >= 50.0} {
+            dict lappend early [[$iterm getNet] getName] $pin/CLK
+            dict set places [[$iterm getNet] getName] [lrange [$iterm getAvgXY] 1 2]
+        }
+    }
+    set padded 0
+    dict for {net pins} $early {
+        lassign [dict get $places $net] x y
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pins] -buffer_name clkbuf_port_pad \
+            -net_name clknet_port_pad -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr padded [llength $pins]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "cts: %d port registers more than %.1f ps before the mean (%.1f ps at SS) padded on %d leaves" \
+        $padded $settings(port_lead) $mean [dict size $early]]
 }
 
 # Scan chains along the tree's leaves, before hold repair (scan_restitch.tcl)

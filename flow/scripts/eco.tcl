@@ -167,34 +167,45 @@ note "eco: $mended delay cells at endpoints that hold repair left"
 # A port path that needs hold at FF can take more delay at SS than its setup allows: cmd_data[252] took two HB4xp67
 # (209 ps at SS) and missed setup by 20.5 ps in bank-signoff-9. A hold buffer on a path that misses setup is made
 # smaller while every endpoint behind it keeps its hold.
-set short {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-    set buffers {}
-    foreach point [get_property $path points] {
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if {$iterm ne "NULL" && [string match hold* [[$iterm getInst] getName]]} {
-            lappend buffers [[$iterm getInst] getName]
-        }
-    }
-    lappend short [list [get_property $path endpoint] [lsort -unique $buffers]]
-}
-set eased 0
-foreach entry $short {
-    lassign $entry end buffers
-    foreach name $buffers {
-        set inst [$block findInst $name]
-        set index [lsearch $delay_cells [[$inst getMaster] getName]]
-        while {$index > 0 && [get_property $end slack_max] < 0.0} {
-            $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells [incr index -1]]]
-            if {[get_property [get_pins [$inst getName]/Y] slack_min] < 0.0} {
-                $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells [incr index]]]
-                break
+# Repair picks delay cells of any threshold flavour (hold4379 is an HB4xp67_ASAP7_75t_R), and with every_flavour
+# each steps down within its own
+proc ease_hold_buffers {{every_flavour 0}} {
+    global block delay_cells
+    set short {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        set buffers {}
+        foreach point [get_property $path points] {
+            set iterm [sta::sta_to_db_pin [get_property $point pin]]
+            if {$iterm ne "NULL" && [string match hold* [[$iterm getInst] getName]]} {
+                lappend buffers [[$iterm getInst] getName]
             }
-            incr eased
+        }
+        lappend short [list [get_property $path endpoint] [lsort -unique $buffers]]
+    }
+    set eased 0
+    foreach entry $short {
+        lassign $entry end buffers
+        foreach name $buffers {
+            set inst [$block findInst $name]
+            set cells $delay_cells
+            if {$every_flavour && [regexp {_ASAP7_75t_(R|SL)$} [[$inst getMaster] getName] - flavour]} {
+                set cells [lmap cell $delay_cells {string map [list _75t_L _75t_$flavour] $cell}]
+            }
+            set index [lsearch $cells [[$inst getMaster] getName]]
+            while {$index > 0 && [get_property $end slack_max] < 0.0} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $cells [incr index -1]]]
+                if {[get_property [get_pins [$inst getName]/Y] slack_min] < 0.0} {
+                    $inst swapMaster [[ord::get_db] findMaster [lindex $cells [incr index]]]
+                    break
+                }
+                incr eased
+            }
         }
     }
+    return $eased
 }
-note "eco: $eased steps down on hold buffers of paths short of setup"
+set routed_repair [expr {[info exists settings(routed_repair)] && $settings(routed_repair)}]
+note "eco: [ease_hold_buffers $routed_repair] steps down on hold buffers of paths short of setup"
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -299,8 +310,30 @@ foreach corner {SS FF} {
 slacks "routed eco"
 remove_fillers
 global_route -start_incremental
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# A level may also mend slew and setup on the routed wires (settings(routed_repair)). The first repair above could
+# not see what a routed wire adds at its far pins: 25 pins were over the slew limit at SS in bank-signoff-11, most
+# at channel buffers' inputs, and cmd_data[75] missed setup by 55.8 ps through a hold buffer that drove the port's
+# wire (hold4379, 145 ps at SS).
+if {$routed_repair} {
+    repair_design
+}
 set cells [mend_hold_ends 2.0 hold_routed]
 note "eco: [llength $cells] delay cells at endpoints under 2 ps on the routed wires"
+if {$routed_repair} {
+    note "eco: [ease_hold_buffers 1] steps down on hold buffers of paths short of setup on the routed wires"
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend cells $inst
+        }
+    }
+    note "eco: [llength $cells] cells new or changed on the routed wires"
+}
 if {[llength $cells]} {
     set locked {}
     foreach inst [$block getInsts] {

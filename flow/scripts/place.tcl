@@ -231,6 +231,17 @@ proc repair_long_nets {} {
         }
         puts "place: [llength $spared] channel nets spared from the wire-length limit"
         size_spared_drivers $spared
+        # A strip net that feeds two channels' buffers runs 40 um and more through the strip's top rows, where the
+        # read gates' outputs crowd it. INVx1 drivers of the write data left 0.36 ns of slew at the channel buffers'
+        # inputs in bank-signoff-11 (u_array.write_data[172], buffers at 126.5 and 167.9 um), so they are sized
+        # like the spared nets' drivers.
+        set feeds {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match channel_buffer_* [$inst getName]]} {
+                lappend feeds [[$inst findITerm A] getNet]
+            }
+        }
+        size_spared_drivers [lsort -unique $feeds]
     }
 }
 

@@ -28,6 +28,10 @@ set settings(clock_tree_options) {-sink_clustering_max_diameter 20 -sink_cluster
 set settings(leaf_span)          20
 set settings(memory_clock_lead)  40
 set settings(memory_tap_buffer)  1
+# Nets above the input gate's leaves of at most 50 um, and port registers no more than 15 ps before the mean at SS
+# on the tree's estimates (some 45 ps after the route)
+set settings(input_branch_span)  50
+set settings(port_lead)          15
 
 # Placement and routing
 set settings(port_reach)      20.0
@@ -36,3 +40,6 @@ set settings(density)         0.75
 set settings(global_place_options) {}
 set settings(max_wire_length) 40
 set settings(route_top_layer) M5
+
+# ECO
+set settings(routed_repair)   1
