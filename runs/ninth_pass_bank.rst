@@ -151,7 +151,15 @@ FF. The ECO's first repair stepped six of them down. After its first route, on i
     eco: 29 steps down on hold buffers of paths short of setup on the routed wires
 
 against bank-eco-8b's -45.5 ps (TNS -157.1) at SS and -21.5 ps (TNS -1,533.5) at FF. The slew repair on the
-routed wires found nothing to do. The first route of the ECO ended with 16 markers.
+routed wires found nothing to do. The ECO's first route ended with 16 markers and its second with 42, many of them
+in the strip near 37 and 54 um, beside the grid's stacks, and six again at ``u_low``'s corner on channel 2
+(``u_array.pair_23[94]`` and ``[102]``, two channel nets, 58.99 to 59.24 um, 34.20 to 34.73 um). The ECO took
+1 hour 48 minutes at four threads. The final database, on its own extraction, reads::
+
+    func SS: setup -32.0 (tns -508.1), hold 8.8 (tns 0.0)
+    func FF: setup 75.5 (tns 0.0), hold 0.7 (tns 0.0)
+    shift FF: setup 2353.4 (tns 0.0), hold -4.1 (tns -4.1)
+    cells 30030  cell_area_um2 5389.3  utilization_pct 53.9
 
 .. list-table::
    :header-rows: 1
@@ -192,12 +200,12 @@ routed wires found nothing to do. The first route of the ECO ended with 16 marke
      - not run
      - not counted
    * - bank-grt-9d, bank-pass9
-     - global route; route; ECO
-     - grt -84.3 / -2,436; route -93.3 / -2,740; ECO's routed wires -28.6 / -372.1
-     - grt -50.3; route -38.8; ECO's routed wires -7.4
+     - views, GDS
+     - grt -84.3 / -2,436; route -93.3 / -2,740; final -32.0 / -508.1
+     - grt -50.3; route -38.8; final +0.7 (shift -4.1, one endpoint)
      - 494
-     - 8 after the route, 16 after the ECO's first route
-     - CELLS
+     - 8 after the route, 42 after the ECO
+     - 30,030
 
 The global-route and route figures are before any repair on those wires. In bank-grt-9d to the route, the
 worst setup path is internal (``_32119_`` to ``_31867_``, behind a 99.5 ps leaf of ``raw_clk``), and so is
@@ -206,16 +214,70 @@ the worst hold.
 The views' clock-tree paths
 ---------------------------
 
-VIEWS
+The abstract's signal pins and outline equal release-2's pin for pin (736 pins, 193.428 x 119.34 um). The
+padded port registers and the branch copies made the block's latest registers later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``max_clock_tree_path`` (ps)
+     - release-2 (bank-eco-8b the same)
+     - bank-pass9
+   * - SS
+     - 341.1
+     - 366.6
+   * - TT
+     - 268.7
+     - 287.1
+   * - FF
+     - 230.7
+     - 244.4
+
+The top pads its partitions' clock pins to these, and has not been balanced to the new views.
+
+Sign-off
+--------
+
+bank-signoff-12 ran only the slack, clocks and electrical checks on bank-pass9 (``--only``, verdict PARTIAL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - bank-signoff-11 (bank-eco-8b)
+     - bank-signoff-12 (bank-pass9)
+   * - Setup at SS
+     - -55.8 ps from ``cmd_data[75]`` (32 endpoints)
+     - -32.3 ps from ``cmd_valid`` to the input gate's enable (80 endpoints)
+   * - Hold
+     - -15.0 ps at FF from ``cmd_addr[2]`` (132 endpoints)
+     - passes at every corner and mode (+0.7 ps)
+   * - Port-register skew
+     - 48.7 ps at SS on 5 of 720
+     - 59.4 ps at SS on 2 of 719, 47.3 ps at TT on 1
+   * - Clock slew at TT
+     - passes (40.0 ps)
+     - 69.3 ps on one pin
+   * - Slew limit at SS
+     - 25 pins, worst 0.359 ns
+     - 3 pins, worst 0.349 ns
 
 What failed or went unchecked
 -----------------------------
 
-- bank-pass9 has not been signed off. Its ECO ran 1 hour 40 minutes at four threads, and the time left
-  for this pass ran out before a sign-off run, so ``signoff/pending`` keeps bank-signoff-11's rows and figures,
-  and every figure here is the flow's own. Whether the port-register skew, the hold from the ports, the slew
-  limit, the LVS shorts and the DRC markers at the mouths are mended is therefore not yet known.
-- Setup from the ports still missed after the ECO's first route (-28.6 ps at SS), and hold at FF by 7.4 ps.
+- bank-pass9 has had no whole sign-off run. bank-signoff-12 judged only slack, clocks and electrical, and
+  routing, LVS, DRC and the rest were not run on it. The LVS and DRC rows in ``signoff/pending`` still give
+  bank-signoff-11's figures, and the routing row the flow's own count.
+- Port-register skew still fails: 59.4 ps at SS on 2 of 719 registers (``_32211_`` at 258.9 ps, mean 318.3 ps),
+  47.3 ps at TT on one. ``_32211_`` is on the ungated chain beside the padded ``_32212_`` and was not found as a
+  port register at the tree stage. One clock pin is over the clock-slew limit at TT (69.3 ps, ``_32161_/CLK``),
+  which passed before. Neither was traced.
+- The ECO's second route left 42 markers (bank-eco-8b: 5), so routing, LVS and DRC at the mouths are no better
+  and likely worse. The stacks' removal cleared the short at 59.0 um from the route, but the corner of ``u_low``
+  on channel 2 is still crowded.
+- Setup misses by 32.3 ps at SS, now at the input gate's check from ``cmd_valid``, whose gate is clocked earlier
+  with the input registers. The flow's own extraction also read a hold miss of 4.1 ps at FF in shift, which
+  sign-off does not see.
 - The lower mouth is not clear: the route left two spacing markers between a read gate's output and ``u_low``'s
   corner on channel 2, a place the stacks' removal does not reach.
 - The overflow's spread between trials that changed only the tree (494 to 732) hides the grid's own effect on
