@@ -321,8 +321,15 @@ foreach inst [$block getInsts] {
 if {$routed_repair} {
     repair_design
 }
-set cells [mend_hold_ends 2.0 hold_routed]
-note "eco: [llength $cells] delay cells at endpoints under 2 ps on the routed wires"
+# A level may also size for setup here, and mend hold with more in hand than 2 ps: the tag's second route left a
+# clock gate's enable 0.8 ps short of setup and a read address 1.7 ps short of hold, one of the endpoints mended
+# before it (tag-signoff-16).
+if {[info exists settings(routed_setup_sizing)] && $settings(routed_setup_sizing)} {
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin 3
+}
+set hold_bar [expr {[info exists settings(routed_hold_bar)] ? $settings(routed_hold_bar) : 2.0}]
+set cells [mend_hold_ends $hold_bar hold_routed]
+note "eco: [llength $cells] delay cells at endpoints under $hold_bar ps on the routed wires"
 if {$routed_repair} {
     note "eco: [ease_hold_buffers 1] steps down on hold buffers of paths short of setup on the routed wires"
     set cells {}

@@ -31,3 +31,8 @@ set settings(port_reach)      20.0
 set settings(density)         0.65
 set settings(global_place_options) {}
 set settings(route_top_layer) M6
+
+# ECO on its own routed wires
+set settings(routed_repair)       1
+set settings(routed_setup_sizing) 1
+set settings(routed_hold_bar)     5.0
