@@ -45,3 +45,18 @@ proc set_wire_parasitics {} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
 }
+
+# Legal placement of the given cells alone, with every other placed cell held where it stands
+proc legalize_only {cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {100 60}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}

@@ -342,17 +342,7 @@ if {$routed_repair} {
     note "eco: [llength $cells] cells new or changed on the routed wires"
 }
 if {[llength $cells]} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement {100 60}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalize_only $cells
 }
 global_route -end_incremental
 foreach inst $cells {

@@ -43,17 +43,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength $ties]} {
     global_connect
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $ties $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement {100 60}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalize_only $ties
 }
 puts "global route: [llength $ties] constant output ports given tie cells of their own"
 
