@@ -1236,6 +1236,159 @@ an estimate.
      - n/a
      - n/a
      - n/a
+   * - function-9
+     - slice
+     - lock, design, bench, coverage and mutants of the sign-off on the link-up change: all pass, figures as bench-6, one surviving mutant
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,165 flops in the top's synthesis
+   * - ir-9b
+     - brant_l2s
+     - power and ir of the sign-off on release-2's routed top with this commit's grid built again: 2.54% VSS, 2.79% VDD at the banks' nodes, the top's own cells 0.38% and 0.49%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - tag-9
+     - l2s_tag
+     - ties at the floorplan, rebuilt from there through gds and views
+     - -2.8
+     - -2.8
+     - -0.1 (FF)
+     - 0
+     - -
+     - 14,805 / 20,152
+   * - tag-signoff-15
+     - l2s_tag
+     - whole sign-off of tag-9: SIGNOFF FAIL, 25 passed (slack setup -4.8 ps, hold -0.1 ps; ir 1.03%; clocks)
+     - -4.8
+     - -4.8
+     - -0.1 (FF)
+     - -
+     - pass
+     - -
+   * - tag-9c
+     - l2s_tag
+     - ties at the global route on release-2's placement, through gds and views
+     - -0.8
+     - -0.8
+     - -2.9 (FF)
+     - 0
+     - -
+     - 14,805 / 20,232
+   * - tag-signoff-16
+     - l2s_tag
+     - whole sign-off of tag-9c: SIGNOFF FAIL, 27 passed (slack only)
+     - -0.8
+     - -0.8
+     - -1.7 (FF)
+     - -
+     - pass
+     - -
+   * - tag-9d
+     - l2s_tag
+     - ECO on the routed wires (routed repair, sizing, 5 ps bar) on tag-9c's route, final and gds
+     - +4.6
+     - 0
+     - -1.1 (FF)
+     - -
+     - -
+     - 14,805 / 20,251
+   * - tag-signoff-17
+     - l2s_tag
+     - whole sign-off of tag-9d: SIGNOFF FAIL, 27 passed (slack only)
+     - pass
+     - 0
+     - -1.1 (FF)
+     - -
+     - pass
+     - -
+   * - top-9a
+     - brant_l2s
+     - RTL to gds on release-2's partitions: new grid, link-up registers, ties at the floorplan; route ended with 2 markers
+     - -74.4
+     - -5,594
+     - -13.4 (SS), -15.6 (TT), -13.9 (FF)
+     - 0
+     - -
+     - 29,533 / 65,084
+   * - top-signoff-9a
+     - brant_l2s
+     - power, ir, lvs, routing, slack, clocks, electrical, levels and parasitics of the sign-off on top-9a
+     - -74.4
+     - -5,575
+     - -15.8 (SS), -12.7 (FF)
+     - -
+     - not run
+     - -
+   * - top-9b
+     - brant_l2s
+     - as top-9a on tag-9's views; detailed route killed by the kernel for memory in its 13th iteration (8 markers)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 29,533 / -
+   * - lvs-9e
+     - brant_l2s
+     - lvs of the sign-off on top-9a's layout streamed with tag-9c's GDS: the short is gone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bank-grt-9a
+     - l2s_bank
+     - all bank fixes, no port pads
+     - -125.6
+     - -3,651
+     - -70.4 (FF)
+     - 682
+     - -
+     - -
+   * - bank-grt-9b
+     - l2s_bank
+     - port pads, output registers missed
+     - -108.0
+     - -3,043
+     - -44.8 (FF)
+     - 732
+     - -
+     - -
+   * - bank-grt-9c
+     - l2s_bank
+     - pads, new branch buffers at run middles
+     - -66.3
+     - -1,566
+     - -78.6 (FF)
+     - 595
+     - -
+     - -
+   * - bank-pass9
+     - l2s_bank
+     - bank-grt-9d through route, ECO, final, gds and views (8 router markers after the route, 42 after the ECO)
+     - -32.0
+     - -508
+     - +0.7 (FF)
+     - 494
+     - -
+     - 20,037 / 30,030
+   * - bank-signoff-12
+     - l2s_bank
+     - slack, clocks and electrical of the sign-off on bank-pass9: PARTIAL
+     - -32.3
+     - -
+     - passes
+     - -
+     - not run
+     - -
 
 Records:
 
@@ -1292,5 +1445,12 @@ Records:
   resistance (top-grt-8a to -8c, top-route-8c), and the ECO's hold mended on
   its own routed wires (tag-eco-8a and -8b, tag-signoff-12 to -14, bank-eco-8b,
   bank-signoff-11).
+* `Ninth pass <ninth_pass.rst>`_: the top's grid at the pin edges (ir-9b), a
+  tie cell for each constant output (tag-9, -9c, -9d, tag-signoff-15 to -17,
+  lvs-9e), a link-up register for each link (function-9), and the top on
+  release-2's partitions (top-9a, top-signoff-9a, top-9b).
+* `Ninth pass, the bank <ninth_pass_bank.rst>`_: the channel mouths' stacks,
+  the input registers' clock, port pads, channel-buffer feeds and the ECO on
+  its routed wires (bank-grt-9a to -9d, bank-pass9, bank-signoff-12).
 * `Release runs <release_runs.rst>`_: release-1 and release-2, with flat-3,
   layout-targets-6, views-4 and record-top-2.

@@ -47,47 +47,59 @@ cause:
 | `brant_l2s` slew limit | 10 pins at SS, worst 0.604 ns | chain heads |
 | `brant_l2s` LVS | 1 short | four unread tag outputs on one tie cell inside the tag |
 | Flat timing | setup -143.4 ps at SS, hold -47.9 ps at SS `shift` | setup as at the top; the hold paths not yet read |
-| Bank global route | overflow 559 | not traced |
+| Bank global route | no overflow | 494 (release-2: 559) | bank-pass9 |
 
-Since the release, the tag signs off. The ECO now extracts its own routed
-wires and mends the hold they leave, and the tag's layout with it ends
-`SIGNOFF PASS` with 28 checks passed (tag-eco-8b, tag-signoff-14, commit
-`cc8d479`; runs/eighth_pass.rst). The same ECO on the bank clears its hold at
-SS and TT and leaves 5 router markers and 2 LVS shorts (12 and 3 before), but
-the bank stays `SIGNOFF OPEN` (bank-signoff-11). The top's global route now weighs
-the layer resistance of its critical nets, which took setup on global-route
-parasitics from -114.0 ps (release-2) to -57.6 ps at SS on the same placement
-and tree (top-grt-8c). Neither change has been through a whole release run.
+In the eighth pass the ECO learned to extract its own routed wires and mend
+the hold they leave, and release-2's tag with it ended `SIGNOFF PASS` with 28
+checks passed (tag-eco-8b, tag-signoff-14, commit `cc8d479`;
+runs/eighth_pass.rst). The tag's constant outputs then still shared one tie
+cell, and the tag rebuilt without that fault does not yet pass (below). The
+same ECO on the bank left 5 router markers and 2 LVS shorts (bank-signoff-11).
+The top's global route now weighs the layer resistance of its critical nets
+(top-grt-8c).
 
-The top's static drop is a new miss with a known cause: the grid's M5 straps
-stop short of the banks' pin edges, so 16 rows at the spine's edges reach the
-grid only through their rails (37.3% on `VSS`). It came with the fifth pass's
-grid clearance and went unmeasured until release-2. Its fix in
-`flow/pdn/brant_l2s.tcl` is not made.
+The ninth pass (runs/ninth_pass.rst and runs/ninth_pass_bank.rst, trial
+builds, not yet a release run) worked on those items:
 
-The top's setup misses by 143.4 ps at SS on extracted parasitics. Its worst
-paths run from S2 into the response output registers, whose gated clock
-arrives 92 ps ahead of the launching register, and `rsp_link_up` misses by
-103.7 ps because one link-up register drives pins on three edges.
+- The top's grid now reaches every row. The M5 straps run on to 0.4 um from
+  each partition's pin edge, and the M8 straps within 2 um of an edge are cut.
+  The top's own cells read 0.38% and 0.49% of drop, against 37.3% and 33.8%.
+  The check still reads 2.54% and 2.79% at the one node where it connects each
+  bank, the same figure as in release-2 (ir-9b, top-signoff-9a).
+- Each link has a link-up register of its own (design review row 28), and
+  `rsp_link_up` meets its budget. With the critical nets on their resistance,
+  the top's setup at SS is -74.4 ps on extracted parasitics, against -143.4 ps
+  in release-2 (top-9a, on release-2's partitions). Its hold misses by up to
+  15.8 ps on chain heads, and its port-register skew and slew limit still fail.
+- Every constant output port has a tie cell of its own, added at the global
+  route. The top's LVS short is gone (lvs-9e). The tag rebuilt with them
+  misses hold by 1.1 ps at FF on two endpoints, and passes every other check
+  (tag-signoff-17).
+- The bank's hold passes at every corner, its setup is -32.3 ps (was
+  -55.8 ps) and 3 pins are over the slew limit (was 25). Its ECO's second route
+  leaves 42 router markers (was 5), and routing, LVS and DRC were not signed
+  off on it (bank-pass9, bank-signoff-12).
 
-The RTL is frozen (see the specification's *RTL freeze*), with one change
-since: S2 registers its choice a cycle ahead (runs/seventh_pass_top.rst).
+The RTL is frozen (see the specification's *RTL freeze*), with two changes
+since: S2 registers its choice a cycle ahead (runs/seventh_pass_top.rst), and
+each link has a link-up register of its own (runs/ninth_pass.rst).
 
 Closed: the bench, coverage, mutants and gate-level simulation at every level;
-equivalence and crossings at every level; every check of the tag
-(tag-signoff-14); clock slew, capacitance, the die-area goal and static drop
-in the bank; routing, DRC, clock slew, capacitance and the die-area goal at
-the top; scan shift
-through every chain of every level, the reset simulation and the layout
-targets (layout-targets-6, in release-2).
+equivalence and crossings at every level; every check of the tag but slack
+(tag-signoff-17); hold, capacitance, the die-area goal and static drop in the
+bank (bank-signoff-12, release-2); DRC, clock slew, capacitance, LVS and the
+die-area goal at the top (release-2, lvs-9e); scan shift through every chain
+of every level, the reset simulation and the layout targets (layout-targets-6,
+in release-2).
 
-Open, each with its figure below and its row in `signoff/pending`: setup and
-hold in the bank and the top, port-register skew in the bank and the top, the
-slew limit in the bank and the top, the bank's router markers, DRC markers and
-LVS shorts at quarter 2's channels, the top's LVS short, the top's static
-drop, global-route overflow in the bank (559), and flat timing of the slice.
-The bank's global-route overflow has no row, because the sign-off command
-does not check it.
+Open, each with its figure below and its row in `signoff/pending`: hold in the
+tag (1.1 ps); setup in the bank and the top, and hold in the top;
+port-register skew in the bank and the top; clock slew in the bank; the slew
+limit in the bank and the top; the bank's router markers, DRC markers and LVS
+shorts; the top's two router markers; static drop at the top at the banks'
+nodes; global-route overflow in the bank (494 in bank-pass9); and flat timing
+of the slice. The bank's global-route overflow has no row, because the
+sign-off command does not check it.
 
 ## Targets and results
 
@@ -101,21 +113,21 @@ does not check it.
 | Coverage | 90% of lines and branches | 99.72% lines, 99.19% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | release-2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 26 of 30, 18 of 20 | release-2 |
 | Gate-level simulation | passes | 24 of 24 at every level, on each level's synthesized and final netlists | release-2; tag-signoff-14 |
-| Setup at every corner and mode | no negative slack | tag +8.0 ps, passes; bank -55.8 ps at SS from `cmd_data` (29 endpoints); top -143.4 ps at SS `func` (308 endpoints) and -103.7 ps at `rsp_link_up` | tag-signoff-14; release-2 |
-| Hold at every corner and mode | no negative slack | tag +1.7 ps at FF, passes (release-2: -0.4 ps at FF on one endpoint); bank -14.6 ps at FF (121 endpoints), -5.4 ps at TT, -2.5 ps at SS; top -15.0 ps at SS (3 endpoints), -3.1 ps at TT, -1.7 ps at FF | tag-signoff-14; release-2 |
-| Clock slew | at most 60 ps (sign-off) | bank 40.0 ps, tag 55.8 ps, top 28.4 ps, all pass | release-2 |
-| DRC, LVS | clean | tag clean; top DRC clean (342 of 1,710 windows), LVS 1 short (four unread tag outputs on one tie cell); bank 4 DRC markers (48 of 240 windows), 12 router markers and 3 LVS shorts at quarter 2's channels | release-2; tag-signoff-14 |
-| Static drop | 1% in each partition, 2% at the top | bank 0.53% (VDD), 0.47% (VSS); tag 0.82%, 0.85%; top 33.8%, 37.3%, failed (rows at the spine's edges crossed by no strap) | release-2 |
-| Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,037 synthesized, 29,451 final | release-2 |
-| Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,805 synthesized, 20,164 final (release-2: 20,162) | tag-eco-8b |
-| Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 29,522 synthesized, 64,751 final | release-2 |
+| Setup at every corner and mode | no negative slack | tag passes; bank -32.3 ps at SS from `cmd_valid` to the input gate (80 endpoints); top -74.4 ps at SS `func` (258 endpoints) and -1.1 ps at `rsp_id[10]` (release-2: -143.4 ps and -103.7 ps at `rsp_link_up`) | tag-signoff-17; bank-signoff-12; top-signoff-9a |
+| Hold at every corner and mode | no negative slack | tag -1.1 ps at FF (2 endpoints); bank passes; top -15.8 ps at SS, -15.5 ps at TT, -12.7 ps at FF, all on chain heads | tag-signoff-17; bank-signoff-12; top-signoff-9a |
+| Clock slew | at most 60 ps (sign-off) | bank 69.3 ps at TT, fails (40.0 ps in release-2); top 24.3 ps | bank-signoff-12; top-signoff-9a |
+| DRC, LVS | clean | tag clean; top LVS clean with the rebuilt tag, DRC clean in release-2 (342 of 1,710 windows, not rerun), 2 router markers; bank not yet run on bank-pass9, whose ECO leaves 42 router markers (release-2: 4 DRC markers, 12 router markers, 3 LVS shorts) | tag-signoff-17; lvs-9e, top-signoff-9a, release-2; bank-pass9 |
+| Static drop | 1% in each partition, 2% at the top | bank 0.53% (VDD), 0.47% (VSS), not rerun; tag 0.85%; top 2.54% (VSS) and 2.79% (VDD) at the banks' nodes, 0.38% and 0.49% on its own cells (release-2: 37.3% and 33.8%) | release-2; tag-signoff-17; top-signoff-9a |
+| Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,037 synthesized, 30,030 final | bank-pass9 |
+| Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,805 synthesized, 20,251 final | tag-9d |
+| Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 29,533 synthesized, 65,084 final | top-9a |
 | Utilization | bank 52%, tag 54% on the final layout | bank 53.2%, tag 54.1%, both within 2 points | layout-targets-6 (release-2) |
 | SLVT share | at most 35% | bank 1.7%, tag 1.6%, top 2.7%, slice 2.0% | layout-targets-6 (release-2) |
 | Die area (the limits' goal) | bank at most 23,100 um2, tag 8,250, slice 169,000 | bank 193.43 x 119.34 um (23,084 um2), tag 69.98 x 117.45 um (8,220), slice 567.97 x 295.92 um (168,074), all pass | release-2 |
 | Outline | about 2:1 | 568.0 x 295.9 um (1.92:1) | layout-targets-6 (release-2) |
 | Plain channels | at most 12 um | 5.95 to 6.05 um | layout-targets-6 (release-2) |
 | Bank global route | no overflow | 559 (bank-pass6: 519) | release-2 (bank-pass7 the same) |
-| Top global route | no overflow | none, setup -114.0 ps at SS (release-2); -57.6 ps with the critical nets weighing layer resistance, on the same placement and tree (top-grt-8c) | release-2, top-grt-8c |
+| Top global route | no overflow | none, setup -53.2 ps at SS (release-2: -114.0 ps) | top-9a |
 | Flat timing of the slice | no negative slack | setup -143.4 ps at SS `func` (399 endpoints), -21.6 ps at TT; hold -35.1 ps at SS `func`, -47.9 ps at SS `shift`, -21.3 ps at FF `shift` (flat-2: -799.9 and -478.8 ps) | flat-3 (release-2) |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
@@ -135,7 +147,9 @@ sixth in [runs/sixth_pass_partitions.rst](runs/sixth_pass_partitions.rst),
 [runs/sixth_pass_hand_off.rst](runs/sixth_pass_hand_off.rst), the seventh in
 [runs/seventh_pass_partitions.rst](runs/seventh_pass_partitions.rst) and
 [runs/seventh_pass_top.rst](runs/seventh_pass_top.rst), the eighth in
-[runs/eighth_pass.rst](runs/eighth_pass.rst), and the release runs in
+[runs/eighth_pass.rst](runs/eighth_pass.rst), the ninth in
+[runs/ninth_pass.rst](runs/ninth_pass.rst) and
+[runs/ninth_pass_bank.rst](runs/ninth_pass_bank.rst), and the release runs in
 [runs/release_runs.rst](runs/release_runs.rst). The bench,
 mutant and model runs are in [runs/bench_closure.rst](runs/bench_closure.rst).
 
