@@ -86,9 +86,12 @@ each link has a link-up register of its own (runs/ninth_pass.rst).
 
 Closed: the bench, coverage, mutants and gate-level simulation at every level;
 equivalence and crossings at every level; every check of the tag but slack
-(tag-signoff-17); hold, capacitance, the die-area goal and static drop in the
-bank (bank-signoff-12, release-2); DRC, clock slew, capacitance, LVS and the
-die-area goal at the top (release-2, lvs-9e); scan shift through every chain
+(tag-signoff-17); hold, capacitance and the die-area goal in the bank
+(bank-signoff-12, release-2), and its static drop in release-2 (not rerun on
+bank-pass9, whose grid drops the stacks in a few rows at the channel mouths);
+clock slew, capacitance, LVS and the die-area goal at the top (release-2,
+top-signoff-9a, lvs-9e), and its DRC in release-2 (not rerun on the new
+grid); scan shift through every chain
 of every level, the reset simulation and the layout targets (layout-targets-6,
 in release-2).
 
