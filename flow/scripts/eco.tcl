@@ -65,60 +65,12 @@ repair_design
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 4 -max_buffer_percent 20
 
-# Hold at the chains' first flops
-# Repair stops short (RSZ-0064) on the SI pins that the scan_in ports drive through their input buffers, whose
-# budget counts from the registers' mean arrival (tag-pass5: -27.5 ps at FF on six of them). With both corners in
-# one session these slacks read 10 ps and more better than sign-off's, so every chain's first SI gets an HB4xp67 of
-# its own where its setup slack can pay for it. That adds some 30 ps at FF, which covers the 19 ps that tag-signoff-8
-# missed by. At SS it took 84 ps in front of scan_in[2]'s first flop, and left that path 2.8 ps short of setup in
-# tag-pass6's first ECO, so a cell that leaves less than 25 ps of setup is swapped for a smaller one.
-set mended 0
-foreach bterm [$block getBTerms] {
-    if {![string match {scan_in\[*} [$bterm getName]]} {
-        continue
-    }
-    set net [$bterm getNet]
-    set load ""
-    for {set step 0} {$step < 8 && $net ne "NULL" && $load eq ""} {incr step} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-                set load $iterm
-            } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                set next [[$inst findITerm Y] getNet]
-            }
-        }
-        set net $next
-    }
-    if {$load eq ""} {
-        continue
-    }
-    set pin [get_pins [[$load getInst] getName]/SI]
-    set setup [get_property $pin slack_max]
-    if {$setup <= 70.0} {
-        continue
-    }
-    lassign [$load getAvgXY] - x y
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_mend -net_name hold_mend_net \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    foreach iterm [[$load getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set cell [$iterm getInst]
-        }
-    }
-    foreach smaller {HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L} {
-        if {[get_property $pin slack_max] >= 25.0} {
-            break
-        }
-        $cell swapMaster [[ord::get_db] findMaster $smaller]
-    }
-    note [format "eco: %s at %s, setup %.1f ps" [[$cell getMaster] getName] [[$load getInst] getName] [get_property $pin slack_max]]
-    incr mended
+# Hold at the chains' first flops (mend_chain_heads)
+set mended [mend_chain_heads]
+foreach line $mended {
+    note "eco: $line"
 }
+set mended [llength $mended]
 note "eco: $mended delay cells at the chains' first SI pins"
 
 # Hold left over
@@ -127,17 +79,32 @@ note "eco: $mended delay cells at the chains' first SI pins"
 # endpoint under the repair's margin gets a delay cell at its pin, the smallest that gives it 8 ps of hold while
 # 25 ps of setup are left.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Paths from the ports are read at each corner with the reference's offset from that corner's mean taken off
+# (reference_offset), as sign-off reads them.
 proc mend_hold_ends {reach name} {
     global delay_cells
-    set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $reach] {
-        set pin [get_property $path endpoint]
-        if {![$pin is_top_level_port]} {
-            lappend ends $pin
+    set ends [dict create]
+    foreach corner {SS FF} {
+        set offset [reference_offset $corner]
+        note [format "eco: budgets' reference %.1f ps from the mean at %s" $offset $corner]
+        foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 5000 -endpoint_path_count 4 \
+                -slack_max [expr {$reach + max(0.0, $offset)}]] {
+            set pin [get_property $path endpoint]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set bias [expr {[[get_property $path startpoint] is_top_level_port] ? $offset : 0.0}]
+            if {[get_property $path slack] - $bias < $reach} {
+                set name_pin [get_full_name $pin]
+                if {![dict exists $ends $name_pin] || [dict get $ends $name_pin] < $bias} {
+                    dict set ends $name_pin $bias
+                }
+            }
         }
     }
     set cells {}
-    foreach pin $ends {
+    dict for {name_pin bias} $ends {
+        set pin [get_pins $name_pin]
         if {[get_property $pin slack_max] < 70.0} {
             continue
         }
@@ -146,7 +113,7 @@ proc mend_hold_ends {reach name} {
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         set cell [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
         foreach larger [lrange $delay_cells 1 end] {
-            if {[get_property $pin slack_min] >= 8.0} {
+            if {[get_property $pin slack_min] - $bias >= 8.0} {
                 break
             }
             set smaller [[$cell getMaster] getName]
@@ -301,61 +268,69 @@ route_signals
 # and at -1.7 ps after it (tag-eco-8a). The block is extracted, and every endpoint under 2 ps gets a delay cell as
 # above, whose nets lose their wires before the route is run again. On the tag this placed two cells, and the
 # second route took four iterations (tag-eco-8b, tag-signoff-14).
+# A level may run this step more than once (settings(routed_rounds)): the second route moves wires of nets beside
+# the new cells, and the tag's read address from iss_source[1] came out 0.2 ps short of hold after it
+# (tag-signoff-18), with no endpoint under the bar before it. A round that places no cell ends the step.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco_routed.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $build/7_eco_routed.spef
-}
-slacks "routed eco"
-remove_fillers
-global_route -start_incremental
-set placed [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-# A level may also mend slew and setup on the routed wires (settings(routed_repair)). The first repair above could
-# not see what a routed wire adds at its far pins: 25 pins were over the slew limit at SS in bank-signoff-11, most
-# at channel buffers' inputs, and cmd_data[75] missed setup by 55.8 ps through a hold buffer that drove the port's
-# wire (hold4379, 145 ps at SS).
-if {$routed_repair} {
-    repair_design
-}
-# A level may also size for setup here, and mend hold with more in hand than 2 ps: the tag's second route left a
-# clock gate's enable 0.8 ps short of setup and a read address 1.7 ps short of hold, one of the endpoints mended
-# before it (tag-signoff-16).
-if {[info exists settings(routed_setup_sizing)] && $settings(routed_setup_sizing)} {
-    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin 3
-}
-set hold_bar [expr {[info exists settings(routed_hold_bar)] ? $settings(routed_hold_bar) : 2.0}]
-set cells [mend_hold_ends $hold_bar hold_routed]
-note "eco: [llength $cells] delay cells at endpoints under $hold_bar ps on the routed wires"
-if {$routed_repair} {
-    note "eco: [ease_hold_buffers 1] steps down on hold buffers of paths short of setup on the routed wires"
-    set cells {}
+set rounds [expr {[info exists settings(routed_rounds)] ? $settings(routed_rounds) : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/7_eco_routed.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build/7_eco_routed.spef
+    }
+    slacks "routed eco $round"
+    remove_fillers
+    global_route -start_incremental
+    set placed [dict create]
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            lappend cells $inst
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    # A level may also mend slew and setup on the routed wires (settings(routed_repair)). The first repair above could
+    # not see what a routed wire adds at its far pins: 25 pins were over the slew limit at SS in bank-signoff-11, most
+    # at channel buffers' inputs, and cmd_data[75] missed setup by 55.8 ps through a hold buffer that drove the port's
+    # wire (hold4379, 145 ps at SS).
+    if {$routed_repair} {
+        repair_design
+    }
+    # A level may also size for setup here, and mend hold with more in hand than 2 ps: the tag's second route left a
+    # clock gate's enable 0.8 ps short of setup and a read address 1.7 ps short of hold, one of the endpoints mended
+    # before it (tag-signoff-16).
+    if {[info exists settings(routed_setup_sizing)] && $settings(routed_setup_sizing)} {
+        repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin 3
+    }
+    set hold_bar [expr {[info exists settings(routed_hold_bar)] ? $settings(routed_hold_bar) : 2.0}]
+    set cells [mend_hold_ends $hold_bar hold_routed]
+    note "eco: [llength $cells] delay cells at endpoints under $hold_bar ps on the routed wires"
+    if {$routed_repair} {
+        note "eco: [ease_hold_buffers 1] steps down on hold buffers of paths short of setup on the routed wires"
+        set cells {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set now [list [[$inst getMaster] getName] [$inst getLocation]]
+            if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+                lappend cells $inst
+            }
+        }
+        note "eco: [llength $cells] cells new or changed on the routed wires"
+    }
+    if {[llength $cells]} {
+        legalize_only $cells
+    }
+    global_route -end_incremental
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
     }
-    note "eco: [llength $cells] cells new or changed on the routed wires"
-}
-if {[llength $cells]} {
-    legalize_only $cells
-}
-global_route -end_incremental
-foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+    place_fill
+    global_connect
+    if {![llength $cells]} {
+        break
     }
-}
-place_fill
-global_connect
-if {[llength $cells]} {
     check_placement -verbose
     route_signals
 }

@@ -6,6 +6,47 @@ set ::clock_tree_built 1
 read_constraints func
 set_wire_parasitics
 
+# Slew after the chains' restitch, and the chains' first flops, for a level without an ECO
+# The tree stage restitches each flop's SI to a neighbour along the leaves, and a hop that runs far loads that
+# neighbour's QN, which also drives its logic: in top-signoff-9a 22 pins were over the slew limit at SS, SI pins and
+# the loads of such QN nets (_44745_/QN at 0.415 ns), and the tree stage repairs no slew after the restitch. Its hold
+# misses were all chain heads behind scan_in (-15.8 ps at SS), where the tree's hold repair stops short
+# (mend_chain_heads). A level may repair both here (settings(restitch_repair), settings(chain_heads_at_grt)), in a
+# session of its own: repair_design in the tree stage's session, after the restitch had deleted cells, crashed in
+# RepairDesign::repairDriver.
+set block [ord::get_db_block]
+set repair_slew [expr {[info exists settings(restitch_repair)] && $settings(restitch_repair)}]
+set repair_heads [expr {[info exists settings(chain_heads_at_grt)] && $settings(chain_heads_at_grt)}]
+if {$repair_slew || $repair_heads} {
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [[$inst getMaster] getName]
+    }
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+    estimate_parasitics -placement
+    if {$repair_slew} {
+        repair_design
+    }
+    if {$repair_heads} {
+        set lines [mend_chain_heads]
+        foreach line $lines {
+            puts "global route: chain head $line"
+        }
+        puts "global route: [llength $lines] delay cells at the chains' first SI pins"
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [dict get $placed $name] ne [[$inst getMaster] getName]} {
+            lappend cells $inst
+        }
+    }
+    puts "global route: [llength $cells] cells new or resized before the route"
+    if {[llength $cells]} {
+        legalize_only $cells
+    }
+}
+
 # A tie cell for each constant output port
 # Synthesis gives all of a level's constants one tie cell, so constant outputs share one net inside the level, and a
 # level above that leaves them apart reads a short across them (four of the tag's outputs in release-2). The copies
@@ -82,9 +123,9 @@ global_route -congestion_report_file $build/reports/5_grt_congestion.rpt -allow_
     -critical_nets_percentage $critical -congestion_iterations $iterations {*}$options
 
 # Overflow, for the log
-# Timing is not repaired here. Hold repair on global-route parasitics put some 2,000 buffers into the bank's
-# strip, and after legal placement the route overflowed again (1,515). Setup and hold are repaired once, on the
-# routed database with extracted parasitics (eco.tcl).
+# Timing is not repaired here, apart from the slew and chain heads above. Hold repair on global-route parasitics put
+# some 2,000 buffers into the bank's strip, and after legal placement the route overflowed again (1,515). Setup and
+# hold are repaired once, on the routed database with extracted parasitics (eco.tcl).
 proc total_overflow {} {
     global settings
     set grid [[ord::get_db_block] getGCellGrid]

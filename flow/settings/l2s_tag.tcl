@@ -36,3 +36,4 @@ set settings(route_top_layer) M6
 set settings(routed_repair)       1
 set settings(routed_setup_sizing) 1
 set settings(routed_hold_bar)     5.0
+set settings(routed_rounds)       3
