@@ -87,3 +87,51 @@ foreach inst [$block getInsts] {
         odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $band}] [$box yMax]
     }
 }
+
+# Strap stacks in the strip
+# Every M2-M5 stack has M4 pads that block three M4 tracks where it stands, and a strap pair has one at every rail,
+# so a horizontal M4 wire crossing a pair found only about half of its tracks free. The global router does not see
+# pads that short inside a gcell, and bank-pass9's strip markers all stood on strap pairs (36.7, 53.4, 86.8 um). In
+# the strip each strap now gets an M3 strap over its VIA23 column, which still joins every rail, and keeps its VIA34
+# and VIA45 only on every fourth rail of its net. The kept stacks stand at the same heights in every pair, 2.16 um
+# apart, so the tracks they block are the same across the strip.
+set m3 [[ord::get_db_tech] findLayer M3]
+set row_base [[$block getCoreArea] yMin]
+set rail_pitch [ord::microns_to_dbu 0.27]
+set stack_every 4
+set columns [dict create]
+set thinned 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box yMax] > $strip_top} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                continue
+            }
+            set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set rail [expr {round(double(([$box yMin] + [$box yMax]) / 2 - $row_base) / $rail_pitch)}]
+            switch -glob [$via getName] {
+                VIA23* {
+                    dict lappend columns [list $name $swire $middle_x] [$box yMin] [$box yMax]
+                }
+                VIA34* -
+                VIA45* {
+                    if {($rail / 2) % $stack_every != 0} {
+                        odb::dbSBox_destroy $box
+                        incr thinned
+                    }
+                }
+            }
+        }
+    }
+}
+set half_width [ord::microns_to_dbu 0.045]
+dict for {key heights} $columns {
+    lassign $key name swire middle_x
+    odb::dbSBox_create $swire $m3 [expr {$middle_x - $half_width}] [tcl::mathfunc::min {*}$heights] \
+        [expr {$middle_x + $half_width}] [tcl::mathfunc::max {*}$heights] STRIPE
+}
+puts "pdn: [dict size $columns] M3 straps in the strip, $thinned stack vias taken off"

@@ -13,7 +13,45 @@ source flow/scripts/port_registers.tcl
 if {[info exists settings(mouth_width)]} {
     source flow/scripts/channel_buffers.tcl
 }
+
+# Channels kept free of logic
+# A level may keep the placer out of the channels between its macros (settings(channel_blockages)), where only the
+# read gates, already held, belong. With a site of padding the bank's placer put some 700 cells up the channels'
+# mouths, where the read gates' outputs turn into the strip, and with the gates' column left open 118 um2 of flops,
+# inverters and parity gates went up among them. The blockages serve global placement only: kept in the database,
+# they put the channels' end caps and taps out of their rows at the legality check.
+set blockages {}
+if {[info exists settings(channel_blockages)] && $settings(channel_blockages)} {
+    set block [ord::get_db_block]
+    set core_top [[$block getCoreArea] yMax]
+    set macro_bottom Inf
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+        }
+    }
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $macro_bottom} {
+            lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+        set west [lindex $left 1]
+        set east [lindex $right 0]
+        if {$east - $west < [ord::microns_to_dbu 1.0]} {
+            continue
+        }
+        lappend blockages [odb::dbBlockage_create $block $west $macro_bottom $east $core_top]
+    }
+    puts "global place: [llength $blockages] channels blocked"
+}
+
 global_placement -density $settings(density) -timing_driven {*}$settings(global_place_options)
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
