@@ -90,11 +90,12 @@ foreach inst [$block getInsts] {
 
 # Strap stacks in the strip
 # Every M2-M5 stack has M4 pads that block three M4 tracks where it stands, and a strap pair has one at every rail,
-# so a horizontal M4 wire crossing a pair found only about half of its tracks free. The global router does not see
-# pads that short inside a gcell, and bank-pass9's strip markers all stood on strap pairs (36.7, 53.4, 86.8 um). In
-# the strip each strap now gets an M3 strap over its VIA23 column, which still joins every rail, and keeps its VIA34
-# and VIA45 only on every fourth rail of its net. The kept stacks stand at the same heights in every pair, 2.16 um
-# apart, so the tracks they block are the same across the strip.
+# so a horizontal M4 wire crossing a pair found only about half of its tracks free. In bank-pass9 the pairs' gcell
+# columns held 175 of the global route's 218 M4 overflow in the strip's rows, and 25 of the ECO's 26 markers in the
+# strip stood on a pair or within 0.44 um of one (36.7, 53.4, 86.8 um). In the strip each strap now gets an M3 strap
+# over its VIA23 column, which still joins every rail, and keeps its VIA34 and VIA45 only on every fourth rail of its
+# net. The kept stacks stand at the same heights in every pair, 2.16 um apart, so the tracks they block are the same
+# across the strip.
 set m3 [[ord::get_db_tech] findLayer M3]
 set row_base [[$block getCoreArea] yMin]
 set rail_pitch [ord::microns_to_dbu 0.27]

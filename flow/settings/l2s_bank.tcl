@@ -37,9 +37,9 @@ set settings(port_lead)          15
 set settings(port_reach)      20.0
 set settings(mouth_width)     16.0
 set settings(density)         0.75
-# A site of padding either side in global placement. The tree stage adds some 2,700 cells (1,705 hold buffers, 832
-# of them on scan inputs), and in bank-pass9 they packed the strip's rows at 4 to 11 um to 95% and more, where the
-# route left most of its markers.
+# A site of padding either side in global placement, and the channels kept free of logic there (global_place.tcl).
+# The tree stage adds some 2,700 cells (1,705 hold buffers in bank-pass9, 832 of them on scan inputs), which packed
+# the strip's rows between 5 and 10 um to 87% and more, where the route left most of its markers.
 set settings(global_place_options) {-pad_left 1 -pad_right 1}
 set settings(channel_blockages) 1
 set settings(max_wire_length) 40
