@@ -18,8 +18,8 @@ if {[info exists settings(mouth_width)]} {
 # A level may keep the placer out of the channels between its macros (settings(channel_blockages)), where only the
 # read gates, already held, belong. With a site of padding the bank's placer put 148 um2 of cells up the channels'
 # mouths, where the read gates' outputs turn into the strip, and with the gates' column left open 118 um2 of flops,
-# inverters and XNOR gates went up among them (bank-grt-10a, -10c). The blockages serve global placement only: kept in the database,
-# they put the channels' end caps and taps out of their rows at the legality check.
+# inverters and XNOR gates went up among them (bank-grt-10a, -10c). The blockages serve global placement only:
+# kept in the database, they put the channels' end caps and taps out of their rows at the legality check.
 set blockages {}
 if {[info exists settings(channel_blockages)] && $settings(channel_blockages)} {
     set block [ord::get_db_block]
