@@ -271,9 +271,14 @@ route_signals
 # A level may run this step more than once (settings(routed_rounds)): the second route moves wires of nets beside
 # the new cells, and the tag's read address from iss_source[1] came out 0.2 ps short of hold after it
 # (tag-signoff-18), with no endpoint under the bar before it. A round that places no cell ends the step.
+# Extraction drops the router's patches, so the database is written before each round's extraction, and again only
+# after a round's own route: tag-eco-10c wrote it after a third extraction that mended nothing, and tag-signoff-19
+# found 2,176 corner-spacing markers and wires missing from the GDS.
 define_process_corner -ext_model_index 0 X
 set rounds [expr {[info exists settings(routed_rounds)] ? $settings(routed_rounds) : 1}]
 for {set round 1} {$round <= $rounds} {incr round} {
+    write_db $build/7_eco.odb
+    set rerouted 0
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/7_eco_routed.spef
     foreach corner {SS FF} {
@@ -289,8 +294,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # A level may also mend slew and setup on the routed wires (settings(routed_repair)). The first repair above could
     # not see what a routed wire adds at its far pins: 25 pins were over the slew limit at SS in bank-signoff-11, most
     # at channel buffers' inputs, and cmd_data[75] missed setup by 55.8 ps through a hold buffer that drove the port's
-    # wire (hold4379, 145 ps at SS).
-    if {$routed_repair} {
+    # wire (hold4379, 145 ps at SS). Only the first round repairs slew: in the third round on the tag, repair_design
+    # stopped on a net whose global route no longer reached its pins (RSZ-0074, tag-eco-10b).
+    if {$routed_repair && $round == 1} {
         repair_design
     }
     # A level may also size for setup here, and mend hold with more in hand than 2 ps: the tag's second route left a
@@ -333,6 +339,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     check_placement -verbose
     route_signals
+    set rerouted 1
 }
 file delete $build/7_eco_routed.spef
-write_db $build/7_eco.odb
+if {$rerouted} {
+    write_db $build/7_eco.odb
+}
