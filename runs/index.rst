@@ -1389,6 +1389,177 @@ an estimate.
      - -
      - not run
      - -
+   * - probe-10
+     - l2s_tag
+     - hold at one read-address pin of tag-9d's final layout in four STA sessions (one or two corners, constraints before or after the parasitics): -1.1, -0.3, +4.0 and -4.9 ps at FF
+     - -
+     - -
+     - -1.1 (FF, as sign-off)
+     - -
+     - -
+     - -
+   * - tag-eco-10a
+     - l2s_tag
+     - tag-9c's route, ECO with the budgets' reference offset taken off port paths; both routes end with no violation
+     - -1.2
+     - -
+     - -3.6 (FF, routed step's own reading)
+     - -
+     - 0
+     - 14,900 / -
+   * - tag-signoff-18
+     - l2s_tag
+     - whole sign-off of tag-eco-10a: SIGNOFF OPEN, 27 passed (slack only)
+     - +3.3
+     - 0
+     - -0.2 (FF, 1 endpoint)
+     - -
+     - pass
+     - -
+   * - tag-eco-10b
+     - l2s_tag
+     - as tag-eco-10a with three routed rounds; stopped in the third by RSZ-0074 in slew repair
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - tag-eco-10c
+     - l2s_tag
+     - as tag-eco-10b, slew repair in the first round only: 13, 1 and 0 cells in the rounds
+     - +3.3
+     - 0
+     - +5.0 (FF, own reading)
+     - -
+     - 0
+     - -
+   * - tag-signoff-19
+     - l2s_tag
+     - whole sign-off of tag-eco-10c: SIGNOFF FAIL, 24 passed; timing met, routing, DRC and LVS failed on the router's patches dropped by the last extraction
+     - +3.3
+     - 0
+     - +4.4 (FF)
+     - -
+     - 2,176 corner-spacing markers
+     - -
+   * - top-cts-10
+     - brant_l2s
+     - top-9a's placement, slew repair after the restitch in the tree stage's session: crashed in repair_design
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top-grt-10a
+     - brant_l2s
+     - top-9a's tree, slew repair and chain-head cells before the global route, release-2's partitions
+     - -68.7
+     - -4,988
+     - -9.1 (SS), -6.7 (FF)
+     - 0
+     - -
+     - 29,533 / 65,130
+   * - release-3
+     - all
+     - make -j2 signoff THREADS=6 from a clean clone of 0229fc6: tag SIGNOFF OPEN (27 passed), bank SIGNOFF FAIL (21 passed); top stopped by hand in placement
+     - tag +4.6, bank -32.6
+     - -
+     - tag -1.1 (FF), bank -9.5 (FF)
+     - bank 575
+     - bank 1 marker
+     - tag 14,900 / -, bank 20,077 / -
+   * - record-bank-3
+     - l2s_bank
+     - --only slack --record on release-3's bank: setup and hold renewed in runs/signoff.csv
+     - -32.6
+     - -
+     - -9.5 (FF)
+     - -
+     - -
+     - -
+   * - top-10b
+     - brant_l2s
+     - RTL to global route with this pass's scripts on release-3's partitions
+     - -55.2
+     - -6,713
+     - -7.8 (SS), -7.6 (FF)
+     - 0
+     - -
+     - 29,533 / 65,462
+   * - bank-grt-10a
+     - l2s_bank
+     - M3 straps with sparse stacks and placement padding; stopped in the tree stage, logic placed in the channels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bank-grt-10b
+     - l2s_bank
+     - as bank-grt-10a with the channels blocked in the floorplan; failed at legal placement (end caps and taps out of their rows)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bank-grt-10c
+     - l2s_bank
+     - channels blocked in global placement only, read gates' column left open; stopped in the tree stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bank-grt-10d
+     - l2s_bank
+     - every bank fix of the pass, to global route
+     - -168.9
+     - -1,522
+     - -48.4 (FF)
+     - 203
+     - -
+     - 20,037 / 29,025
+   * - bank-pass10
+     - l2s_bank
+     - bank-grt-10d through route, ECO, final, gds and views; 0 markers after the route (7 iterations) and after both ECO routes
+     - -25.8
+     - -32.2
+     - +0.6 (FF)
+     - 203
+     - 0
+     - 20,037 / 30,102
+   * - bank-signoff-13
+     - l2s_bank
+     - placement, grid, routing, ir, drc, lvs, slack, clocks and electrical of the sign-off on bank-pass10: only setup misses
+     - -27.1
+     - -45.3
+     - pass
+     - -
+     - pass (48 of 240 windows)
+     - -
+   * - tag-eco-10d
+     - l2s_tag
+     - as tag-eco-10c, database written before each round's extraction; the same cells, no violation after either route
+     - +3.3
+     - 0
+     - +5.0 (FF, own reading)
+     - -
+     - 0
+     - 14,900 / -
+   * - tag-signoff-20
+     - l2s_tag
+     - whole sign-off of tag-eco-10d: SIGNOFF PASS, 28 passed
+     - +3.3
+     - 0
+     - +4.4 (FF)
+     - -
+     - pass
+     - 14,900 / -
 
 Records:
 
@@ -1452,5 +1623,12 @@ Records:
 * `Ninth pass, the bank <ninth_pass_bank.rst>`_: the channel mouths' stacks,
   the input registers' clock, port pads, channel-buffer feeds and the ECO on
   its routed wires (bank-grt-9a to -9d, bank-pass9, bank-signoff-12).
-* `Release runs <release_runs.rst>`_: release-1 and release-2, with flat-3,
-  layout-targets-6, views-4 and record-top-2.
+* `Tenth pass <tenth_pass.rst>`_: the ECO's port paths read as sign-off reads
+  them (probe-10, tag-eco-10a to -10d, tag-signoff-18 to -20), routed ECO
+  rounds, and the top's slew and chain heads before its global route
+  (top-cts-10, top-grt-10a, top-10b).
+* `Tenth pass, the bank <tenth_pass_bank.rst>`_: the strip's supply stacks
+  and row density, the channels blocked in global placement (bank-grt-10a to
+  -10d, bank-pass10, bank-signoff-13).
+* `Release runs <release_runs.rst>`_: release-1 to release-3, with flat-3,
+  layout-targets-6, views-4, record-top-2 and record-bank-3.

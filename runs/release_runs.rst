@@ -207,3 +207,64 @@ Flat timing against flat-2 (top-pass4 with bank-signoff-4 and tag-signoff-5):
 
 Release 1.0 is declared on this run (README). It signs off no level. Every
 open item stands in ``signoff/pending`` with its figure and cause.
+
+release-3
+---------
+
+release-3 ran ``make -j2 signoff THREADS=6`` in a fresh clone of commit
+``0229fc6``, whose ``build`` was a link to an empty folder. Both partitions
+were built and signed off. The top was stopped by hand in its placement,
+3 hours 13 minutes after the start, to give its cores to top-10b, which
+builds the top on the same partition views with the next commit's scripts
+(runs/tenth_pass.rst); at the run's pace the top's detailed route and
+sign-off would have ended after the session. So release-3 gives no verdict
+for the top and ran no flat timing, layout targets or reset simulation.
+Trial runs of the tenth pass shared the machine throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis to views
+     - Sign-off
+     - Verdict
+   * - ``l2s_tag``
+     - 51 minutes
+     - 18 minutes
+     - ``SIGNOFF OPEN``, 27 passed, slack open (hold -1.1 ps at FF, two endpoints)
+   * - ``l2s_bank``
+     - 3 hours 3 minutes
+     - 20 minutes
+     - ``SIGNOFF FAIL``, 21 passed; DRC and one recorded figure failed; routing, LVS, slack, clocks and electrical open
+   * - ``brant_l2s``
+     - stopped in placement
+     - not run
+     - none
+
+The tag came out as tag-9d, figure for figure: setup +4.6 ps, hold -1.1 ps at
+FF on the same two read-address pins, and every other check passing as in
+tag-signoff-17. So the committed scripts rebuild the tag from an empty folder.
+
+The bank did not come out as bank-pass9, which was built in a trial folder on
+the same settings: its global route overflowed 575 (bank-pass9 494), its
+route ended with 5 markers and its ECO's second route with 17 (bank-pass9 8
+and 42). Its sign-off:
+
+.. code-block:: text
+
+    OPEN  routing      fail rules/Short/M2: 1 ... _03970_ and net1123 at 36.805 23.877 um
+    OPEN  lvs          fail shorts: 1 shorts: _03970_ to net1123
+    OPEN  electrical   fail slew/func/SS: 1 pins over; worst _17350_/A 0.3524 ns (at most 0.32)
+    OPEN  slack        fail setup/func/SS: -0.032617 ns, cmd_valid to u_input_gate.u_icg/ENA; 60 of 18459 endpoints miss
+                       fail hold/func/FF: -0.009549 ns, cmd_data[27] to _33931_/D; 29 of 18459 endpoints miss
+    OPEN  clocks       fail port_skew/func/SS/clk: 0.048202 ns (at most 0.04715); 2 of 720 port registers over
+    FAIL  drc          fail pending/*: nothing fails under the pending row l2s_bank:drc: remove the row
+    FAIL  record       fail setup_slack_ns: -0.032617, recorded as -0.05576 (within 0.0189)
+
+DRC passes, so its pending row is removed, and clock slew passes. The bank's
+recorded setup and hold are renewed from this layout with ``--only slack
+--record`` (record-bank-3), and its pending rows now carry this run's
+figures. Scan shift passes on both partitions (bank 8 chains, 8,580 flops; tag
+6 chains, 3,721 flops). Run side by side, the two scan-shift runs failed,
+because they share one work folder; ``make signoff`` runs them one after the
+other.

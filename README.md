@@ -47,62 +47,66 @@ cause:
 | `brant_l2s` slew limit | 10 pins at SS, worst 0.604 ns | chain heads |
 | `brant_l2s` LVS | 1 short | four unread tag outputs on one tie cell inside the tag |
 | Flat timing | setup -143.4 ps at SS, hold -47.9 ps at SS `shift` | setup as at the top; the hold paths not yet read |
-| Bank global route | no overflow | 494 (release-2: 559) | bank-pass9 |
+| `l2s_bank` global route | overflow 559 | the strip's congestion at its supply stacks and full rows; 203 in bank-pass10 |
 
 In the eighth pass the ECO learned to extract its own routed wires and mend
 the hold they leave, and release-2's tag with it ended `SIGNOFF PASS` with 28
 checks passed (tag-eco-8b, tag-signoff-14, commit `cc8d479`;
 runs/eighth_pass.rst). The tag's constant outputs then still shared one tie
-cell, and the tag rebuilt without that fault does not yet pass (below). The
+cell. The tag rebuilt without that fault passes again in the tenth pass (below). The
 same ECO on the bank left 5 router markers and 2 LVS shorts (bank-signoff-11).
 The top's global route now weighs the layer resistance of its critical nets
 (top-grt-8c).
 
-The ninth pass (runs/ninth_pass.rst and runs/ninth_pass_bank.rst, trial
-builds, not yet a release run) worked on those items:
+The ninth pass (runs/ninth_pass.rst, runs/ninth_pass_bank.rst) gave the top
+a grid that reaches every row, a link-up register for each link and a tie
+cell for each constant output, and the bank its hold. The tenth pass
+(runs/tenth_pass.rst, runs/tenth_pass_bank.rst, trial builds) worked on the
+misses that were left:
 
-- The top's grid now reaches every row. The M5 straps run on to 0.4 um from
-  each partition's pin edge, and the M8 straps within 2 um of an edge are cut.
-  The top's own cells read 0.38% and 0.49% of drop, against 37.3% and 33.8%.
-  The check still reads 2.54% and 2.79% at the one node where it connects each
-  bank, the same figure as in release-2 (ir-9b, top-signoff-9a).
-- Each link has a link-up register of its own (design review row 28), and
-  `rsp_link_up` meets its budget. With the critical nets on their resistance,
-  the top's setup at SS is -74.4 ps on extracted parasitics, against -143.4 ps
-  in release-2 (top-9a, on release-2's partitions). Its hold misses by up to
-  15.8 ps on chain heads, and its port-register skew and slew limit still fail.
-- Every constant output port has a tie cell of its own, added at the global
-  route. The top's LVS short is gone (lvs-9e). The tag rebuilt with them
-  misses hold by 1.1 ps at FF on two endpoints, and passes every other check
-  (tag-signoff-17).
-- The bank's hold passes at every corner, its setup is -32.3 ps (was
-  -55.8 ps) and 3 pins are over the slew limit (was 25). Its ECO's second route
-  leaves 42 router markers (was 5), and routing, LVS and DRC were not signed
-  off on it (bank-pass9, bank-signoff-12).
+- The ECO had read the ports' hold against a budget reference picked before
+  its parasitics and across both corners, up to 5 ps better than sign-off
+  reads it. It now takes that offset off, runs its routed repair in rounds,
+  and writes its database before each round's extraction. The tag built so
+  ends `SIGNOFF PASS` (tag-eco-10d, tag-signoff-20).
+- The bank's strip straps now carry an M3 strap and a stack on every fourth
+  rail only, the strip's cells are padded and its channels are blocked in
+  global placement. Its global-route overflow fell from 494 to 203, its route
+  and ECO end with no router marker, and routing, DRC, LVS, clocks, the slew
+  limit and static drop pass. Setup misses by 27.1 ps at the input gate
+  (bank-pass10, bank-signoff-13 on those checks).
+- The top repairs slew after the restitch and places its chain heads' delay
+  cells before its global route. On release-3's partitions its global route
+  has no pin over the slew limit (30 in top-9a) and setup -55.2 ps at SS
+  (top-10b). No top has been routed on these scripts yet.
+
+release-3, `make -j2 signoff` of commit `0229fc6` from an empty `build/`,
+rebuilt the tag as tag-9d figure for figure and signed off both partitions;
+its top was stopped in placement to free the machine for top-10b
+(runs/release_runs.rst).
 
 The RTL is frozen (see the specification's *RTL freeze*), with two changes
 since: S2 registers its choice a cycle ahead (runs/seventh_pass_top.rst), and
 each link has a link-up register of its own (runs/ninth_pass.rst).
 
-Closed: the bench, coverage, mutants and gate-level simulation at every level;
-equivalence and crossings at every level; every check of the tag but slack
-(tag-signoff-17); hold, capacitance and the die-area goal in the bank
-(bank-signoff-12, release-2), and its static drop in release-2 (not rerun on
-bank-pass9, whose grid drops the stacks in a few rows at the channel mouths);
+Closed: the tag, whose every check passes (tag-signoff-20, on trial scripts
+now committed, not yet a release run); the bench, coverage, mutants and
+gate-level simulation at every level; equivalence and crossings at every
+level; hold, routing, DRC (48 of 240 windows), LVS, clocks, the slew limit,
+static drop and the die-area goal in the bank (bank-signoff-13, release-2);
 clock slew, capacitance, LVS and the die-area goal at the top (release-2,
 top-signoff-9a, lvs-9e), and its DRC in release-2 (not rerun on the new
-grid); scan shift through every chain
-of every level, the reset simulation and the layout targets (layout-targets-6,
-in release-2).
+grid); scan shift through every chain of every level, the reset simulation
+and the layout targets (layout-targets-6, in release-2; scan shift of both
+partitions again in release-3). The whole bank sign-off has not been run on
+bank-pass10, only the nine checks of bank-signoff-13.
 
-Open, each with its figure below and its row in `signoff/pending`: hold in the
-tag (1.1 ps); setup in the bank and the top, and hold in the top;
-port-register skew in the bank and the top; clock slew in the bank; the slew
-limit in the bank and the top; the bank's router markers, DRC markers and LVS
-shorts; the top's two router markers; static drop at the top at the banks'
-nodes; global-route overflow in the bank (494 in bank-pass9); and flat timing
-of the slice. The bank's global-route overflow has no row, because the
-sign-off command does not check it.
+Open, each with its figure below and its row in `signoff/pending`: setup in
+the bank (27.1 ps); at the top setup, hold, port-register skew, the slew
+limit and the two router markers (top-signoff-9a, on release-2's partitions
+and the ninth pass's scripts), and static drop at the banks' nodes; and flat
+timing of the slice. The bank's global-route overflow (203 in bank-pass10)
+has no row, because the sign-off command does not check it.
 
 ## Targets and results
 
@@ -116,21 +120,21 @@ sign-off command does not check it.
 | Coverage | 90% of lines and branches | 99.72% lines, 99.19% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | release-2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 26 of 30, 18 of 20 | release-2 |
 | Gate-level simulation | passes | 24 of 24 at every level, on each level's synthesized and final netlists | release-2; tag-signoff-14 |
-| Setup at every corner and mode | no negative slack | tag passes; bank -32.3 ps at SS from `cmd_valid` to the input gate (80 endpoints); top -74.4 ps at SS `func` (258 endpoints) and -1.1 ps at `rsp_id[10]` (release-2: -143.4 ps and -103.7 ps at `rsp_link_up`) | tag-signoff-17; bank-signoff-12; top-signoff-9a |
-| Hold at every corner and mode | no negative slack | tag -1.1 ps at FF (2 endpoints); bank passes; top -15.8 ps at SS, -15.5 ps at TT, -12.7 ps at FF, all on chain heads | tag-signoff-17; bank-signoff-12; top-signoff-9a |
-| Clock slew | at most 60 ps (sign-off) | bank 69.3 ps at TT, fails (40.0 ps in release-2); top 24.3 ps | bank-signoff-12; top-signoff-9a |
-| DRC, LVS | clean | tag clean; top LVS clean with the rebuilt tag, DRC clean in release-2 (342 of 1,710 windows, not rerun), 2 router markers; bank not yet run on bank-pass9, whose ECO leaves 42 router markers (release-2: 4 DRC markers, 12 router markers, 3 LVS shorts) | tag-signoff-17; lvs-9e, top-signoff-9a, release-2; bank-pass9 |
-| Static drop | 1% in each partition, 2% at the top | bank 0.53% (VDD), 0.47% (VSS), not rerun; tag 0.85%; top 2.54% (VSS) and 2.79% (VDD) at the banks' nodes, 0.38% and 0.49% on its own cells (release-2: 37.3% and 33.8%) | release-2; tag-signoff-17; top-signoff-9a |
-| Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,037 synthesized, 30,030 final | bank-pass9 |
+| Setup at every corner and mode | no negative slack | tag passes (+3.3 ps); bank -27.1 ps at SS from `cmd_valid` to the input gate (14 endpoints); top -74.4 ps at SS `func` (258 endpoints) and -1.1 ps at `rsp_id[10]` (release-2: -143.4 ps and -103.7 ps at `rsp_link_up`) | tag-signoff-20; bank-signoff-13; top-signoff-9a |
+| Hold at every corner and mode | no negative slack | tag passes (+4.4 ps at FF); bank passes; top -15.8 ps at SS, -15.5 ps at TT, -12.7 ps at FF, all on chain heads | tag-signoff-20; bank-signoff-13; top-signoff-9a |
+| Clock slew | at most 60 ps (sign-off) | bank 32.3 ps; tag 53.5 ps; top 24.3 ps | bank-signoff-13; tag-signoff-20; top-signoff-9a |
+| DRC, LVS | clean | tag clean; bank clean with no router marker (48 of 240 windows); top LVS clean with the rebuilt tag, DRC clean in release-2 (342 of 1,710 windows, not rerun), 2 router markers | tag-signoff-20; bank-signoff-13; lvs-9e, top-signoff-9a, release-2 |
+| Static drop | 1% in each partition, 2% at the top | bank 0.52% (VDD), 0.46% (VSS); tag 0.85%; top 2.54% (VSS) and 2.79% (VDD) at the banks' nodes, 0.38% and 0.49% on its own cells (release-2: 37.3% and 33.8%) | bank-signoff-13; tag-signoff-20; top-signoff-9a |
+| Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,037 synthesized, 30,102 final | bank-pass10 |
 | Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,805 synthesized, 20,251 final | tag-9d |
 | Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 29,533 synthesized, 65,084 final | top-9a |
-| Utilization | bank 52%, tag 54% on the final layout | bank 53.2%, tag 54.1%, both within 2 points | layout-targets-6 (release-2) |
+| Utilization | bank 52%, tag 54% on the final layout | bank 53.2%, tag 54.1%, both within 2 points; bank-pass10 53.9% | layout-targets-6 (release-2); bank-pass10 |
 | SLVT share | at most 35% | bank 1.7%, tag 1.6%, top 2.7%, slice 2.0% | layout-targets-6 (release-2) |
 | Die area (the limits' goal) | bank at most 23,100 um2, tag 8,250, slice 169,000 | bank 193.43 x 119.34 um (23,084 um2), tag 69.98 x 117.45 um (8,220), slice 567.97 x 295.92 um (168,074), all pass | release-2 |
 | Outline | about 2:1 | 568.0 x 295.9 um (1.92:1) | layout-targets-6 (release-2) |
 | Plain channels | at most 12 um | 5.95 to 6.05 um | layout-targets-6 (release-2) |
-| Bank global route | no overflow | 559 (bank-pass6: 519) | release-2 (bank-pass7 the same) |
-| Top global route | no overflow | none, setup -53.2 ps at SS (release-2: -114.0 ps) | top-9a |
+| Bank global route | no overflow | 203 (bank-pass9: 494, release-2: 559) | bank-pass10 |
+| Top global route | no overflow | none, setup -55.2 ps at SS, no pin over the slew limit (top-9a: -53.2 ps and 30 pins) | top-10b |
 | Flat timing of the slice | no negative slack | setup -143.4 ps at SS `func` (399 endpoints), -21.6 ps at TT; hold -35.1 ps at SS `func`, -47.9 ps at SS `shift`, -21.3 ps at FF `shift` (flat-2: -799.9 and -478.8 ps) | flat-3 (release-2) |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
@@ -152,7 +156,9 @@ sixth in [runs/sixth_pass_partitions.rst](runs/sixth_pass_partitions.rst),
 [runs/seventh_pass_top.rst](runs/seventh_pass_top.rst), the eighth in
 [runs/eighth_pass.rst](runs/eighth_pass.rst), the ninth in
 [runs/ninth_pass.rst](runs/ninth_pass.rst) and
-[runs/ninth_pass_bank.rst](runs/ninth_pass_bank.rst), and the release runs in
+[runs/ninth_pass_bank.rst](runs/ninth_pass_bank.rst), the tenth in
+[runs/tenth_pass.rst](runs/tenth_pass.rst) and
+[runs/tenth_pass_bank.rst](runs/tenth_pass_bank.rst), and the release runs in
 [runs/release_runs.rst](runs/release_runs.rst). The bench,
 mutant and model runs are in [runs/bench_closure.rst](runs/bench_closure.rst).
 
