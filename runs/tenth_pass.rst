@@ -116,6 +116,11 @@ judged it whole:
     figures: ... setup_slack_ns=0.003264 hold_slack_ns=0.004359 ...
     SIGNOFF PASS l2s_tag: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+.. figure:: tenth_pass_tag_layout.png
+
+   tag-eco-10d's stream, M2 to M6, drawn by ``flow/scripts/layout_png.py`` at
+   600 pixels wide
+
 The tag's pending row is removed. The tag's timing views have not been
 written from tag-eco-10d, and no top has been built on it.
 
