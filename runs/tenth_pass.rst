@@ -118,7 +118,7 @@ judged it whole:
 
 .. figure:: tenth_pass_tag_layout.png
 
-   tag-eco-10d's stream, M2 to M6, drawn by ``flow/scripts/layout_png.py`` at
+   tag-eco-10d's stream, drawn by ``flow/scripts/layout_png.py`` at
    600 pixels wide
 
 The tag's pending row is removed. The tag's timing views have not been
