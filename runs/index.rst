@@ -1560,6 +1560,15 @@ an estimate.
      - -
      - pass
      - 14,900 / -
+   * - bank-signoff-14
+     - l2s_bank
+     - whole sign-off of bank-pass10: SIGNOFF OPEN, 27 passed, slack open (setup only)
+     - -27.1
+     - -45.3
+     - +0.6 (FF)
+     - -
+     - pass
+     - 20,065 / -
 
 Records:
 
@@ -1629,6 +1638,6 @@ Records:
   (top-cts-10, top-grt-10a, top-10b).
 * `Tenth pass, the bank <tenth_pass_bank.rst>`_: the strip's supply stacks
   and row density, the channels blocked in global placement (bank-grt-10a to
-  -10d, bank-pass10, bank-signoff-13).
+  -10d, bank-pass10, bank-signoff-13 and -14).
 * `Release runs <release_runs.rst>`_: release-1 to release-3, with flat-3,
   layout-targets-6, views-4, record-top-2 and record-bank-3.

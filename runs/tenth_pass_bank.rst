@@ -243,3 +243,19 @@ What failed or went unchecked
   is most of the strip's growth after placement. They were counted, not reduced.
 - Only one placement and one grid were tried, so the share of each fix in the result is not known. The top has not
   been rebuilt on bank-pass10's views.
+
+The whole sign-off
+------------------
+
+bank-signoff-14 ran every check on bank-pass10 with the pending rows as they
+now stand. Only setup is open:
+
+.. code-block:: text
+
+    OPEN  slack        fail setup/func/SS: -0.027089 ns (at least 0), cmd_valid to u_input_gate.u_icg/ENA; 14 of 18459 endpoints miss
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       20 of 20 items passed
+    figures: ... setup_slack_ns=-0.027089 hold_slack_ns=0.000566 ...
+    SIGNOFF OPEN l2s_bank (not signed off): 27 passed; open: slack

@@ -73,8 +73,9 @@ misses that were left:
   rail only, the strip's cells are padded and its channels are blocked in
   global placement. Its global-route overflow fell from 494 to 203, its route
   and ECO end with no router marker, and routing, DRC, LVS, clocks, the slew
-  limit and static drop pass. Setup misses by 27.1 ps at the input gate
-  (bank-pass10, bank-signoff-13 on those checks).
+  limit and static drop pass. Its whole sign-off ends `SIGNOFF OPEN` with 27
+  checks passed and only setup open, 27.1 ps at the input gate (bank-pass10,
+  bank-signoff-14).
 - The top repairs slew after the restitch and places its chain heads' delay
   cells before its global route. On release-3's partitions its global route
   has no pin over the slew limit (30 in top-9a) and setup -55.2 ps at SS
@@ -93,13 +94,13 @@ Closed: the tag, whose every check passes (tag-signoff-20, on trial scripts
 now committed, not yet a release run); the bench, coverage, mutants and
 gate-level simulation at every level; equivalence and crossings at every
 level; hold, routing, DRC (48 of 240 windows), LVS, clocks, the slew limit,
-static drop and the die-area goal in the bank (bank-signoff-13, release-2);
+static drop, the die-area goal and every other check but setup in the bank
+(bank-signoff-14);
 clock slew, capacitance, LVS and the die-area goal at the top (release-2,
 top-signoff-9a, lvs-9e), and its DRC in release-2 (not rerun on the new
 grid); scan shift through every chain of every level, the reset simulation
 and the layout targets (layout-targets-6, in release-2; scan shift of both
-partitions again in release-3). The whole bank sign-off has not been run on
-bank-pass10, only the nine checks of bank-signoff-13.
+partitions again in release-3).
 
 Open, each with its figure below and its row in `signoff/pending`: setup in
 the bank (27.1 ps); at the top setup, hold, port-register skew, the slew
@@ -120,8 +121,8 @@ has no row, because the sign-off command does not check it.
 | Coverage | 90% of lines and branches | 99.72% lines, 99.19% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | release-2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 26 of 30, 18 of 20 | release-2 |
 | Gate-level simulation | passes | 24 of 24 at every level, on each level's synthesized and final netlists | release-2; tag-signoff-14 |
-| Setup at every corner and mode | no negative slack | tag passes (+3.3 ps); bank -27.1 ps at SS from `cmd_valid` to the input gate (14 endpoints); top -74.4 ps at SS `func` (258 endpoints) and -1.1 ps at `rsp_id[10]` (release-2: -143.4 ps and -103.7 ps at `rsp_link_up`) | tag-signoff-20; bank-signoff-13; top-signoff-9a |
-| Hold at every corner and mode | no negative slack | tag passes (+4.4 ps at FF); bank passes; top -15.8 ps at SS, -15.5 ps at TT, -12.7 ps at FF, all on chain heads | tag-signoff-20; bank-signoff-13; top-signoff-9a |
+| Setup at every corner and mode | no negative slack | tag passes (+3.3 ps); bank -27.1 ps at SS from `cmd_valid` to the input gate (14 endpoints); top -74.4 ps at SS `func` (258 endpoints) and -1.1 ps at `rsp_id[10]` (release-2: -143.4 ps and -103.7 ps at `rsp_link_up`) | tag-signoff-20; bank-signoff-14; top-signoff-9a |
+| Hold at every corner and mode | no negative slack | tag passes (+4.4 ps at FF); bank passes; top -15.8 ps at SS, -15.5 ps at TT, -12.7 ps at FF, all on chain heads | tag-signoff-20; bank-signoff-14; top-signoff-9a |
 | Clock slew | at most 60 ps (sign-off) | bank 32.3 ps; tag 53.5 ps; top 24.3 ps | bank-signoff-13; tag-signoff-20; top-signoff-9a |
 | DRC, LVS | clean | tag clean; bank clean with no router marker (48 of 240 windows); top LVS clean with the rebuilt tag, DRC clean in release-2 (342 of 1,710 windows, not rerun), 2 router markers | tag-signoff-20; bank-signoff-13; lvs-9e, top-signoff-9a, release-2 |
 | Static drop | 1% in each partition, 2% at the top | bank 0.52% (VDD), 0.46% (VSS); tag 0.85%; top 2.54% (VSS) and 2.79% (VDD) at the banks' nodes, 0.38% and 0.49% on its own cells (release-2: 37.3% and 33.8%) | bank-signoff-13; tag-signoff-20; top-signoff-9a |
