@@ -1481,7 +1481,7 @@ an estimate.
      - -
    * - top-10b
      - brant_l2s
-     - RTL to global route with this pass's scripts on release-3's partitions
+     - RTL to global route with this pass's scripts on release-3's partitions; detailed route stopped in its third iteration (13,928 violations after the second)
      - -55.2
      - -6,713
      - -7.8 (SS), -7.6 (FF)

@@ -219,3 +219,17 @@ carry 366.0 ps of insertion delay at SS (release-2's 341.1 ps) and the tag's
 
     SS: u_bank0 registers at 656.3 ps (pin 290.3, view 366.0), -13.3 ps from the top's mean
     SS: u_tag registers at 664.4 ps (pin 400.8, view 263.5), -5.2 ps from the top's mean
+
+top-10b's detailed route was started at six threads and stopped at the end of
+the session in its third iteration. Its first two iterations read as top-9a's:
+
+.. code-block:: text
+
+    top-10b  [INFO DRT-0199]   Number of violations = 42899.
+             [INFO DRT-0199]   Number of violations = 13928.
+    top-9a   [INFO DRT-0199]   Number of violations = 42579.
+             [INFO DRT-0199]   Number of violations = 13908.
+
+No top is routed on this pass's scripts, so its hold at the chain heads, its
+slew and its port-register skew have not been judged by sign-off. The tag's and
+the bank's views have not been written from tag-eco-10d and bank-pass10.
