@@ -433,14 +433,23 @@ if {[llength $memory_pins]} {
 
 # Input gate's clock
 # cmd_valid drives the enable of the input clock gate straight from its pin, with the port's whole budget spent,
-# and the gate is clocked some 200 ps ahead of the flops behind it. A buffer on the gate's clock pin moves it about
-# 20 ps later, which closes the gating check (7 ps short without it).
+# and the gate is clocked some 200 ps ahead of the flops behind it. One BUFx4 on the gate's clock pin moved it about
+# 24 ps later, which closed the gating check in the first bank builds, and left it 27.1 ps short at SS in
+# bank-signoff-14. The gate takes the fastest flavour, whose setup at SS is 34 ps against the regular one's 58 ps,
+# and whose clock-to-output is some 11 ps shorter. Two BUFx2 on its clock pin, some 39 ps at SS, then give the gate
+# about 15 ps more than one BUFx4 did, and keep the registers behind it within a few ps of where they were.
+# Probed on bank-pass10's final layout as sign-off reads it, the fast gate alone read -2.9 ps on the enable and
+# moved its registers 11 ps earlier; with one BUFx4 of the regular flavour instead, +3.4 ps and 4 ps earlier.
 set gate [$block findInst u_input_gate.u_icg]
 if {$gate ne "NULL"} {
     lassign [$gate getLocation] gate_x gate_y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins u_input_gate.u_icg/CLK] \
-        -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
-        -buffer_name clkbuf_input_gate -net_name clknet_input_gate
+    set fast [string map {_75t_R _75t_SL _75t_L _75t_SL} [[$gate getMaster] getName]]
+    $gate swapMaster [[ord::get_db] findMaster $fast]
+    foreach stage {1 2} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins u_input_gate.u_icg/CLK] \
+            -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+            -buffer_name clkbuf_input_gate_$stage -net_name clknet_input_gate_$stage
+    }
 }
 
 # Early port registers

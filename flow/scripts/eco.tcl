@@ -136,10 +136,19 @@ note "eco: $mended delay cells at endpoints that hold repair left"
 # smaller while every endpoint behind it keeps its hold.
 # Repair picks delay cells of any threshold flavour (hold4379 is an HB4xp67_ASAP7_75t_R), and with every_flavour
 # each steps down within its own
+# A path from a port is read with the reference's offset at SS added (reference_offset): sign-off launches it that
+# much later, and bank-signoff-14 read cmd_inject[28] 3.4 ps short of setup through hold3176, an HB4xp67 that the
+# ECO had seen with setup to spare.
 proc ease_hold_buffers {{every_flavour 0}} {
     global block delay_cells
+    set offset [reference_offset SS]
     set short {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path [find_timing_paths -corner SS -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max [expr {max(0.0, -$offset)}]] {
+        set bias [expr {[[get_property $path startpoint] is_top_level_port] ? $offset : 0.0}]
+        if {[get_property $path slack] + $bias >= 0.0} {
+            continue
+        }
         set buffers {}
         foreach point [get_property $path points] {
             set iterm [sta::sta_to_db_pin [get_property $point pin]]
@@ -147,11 +156,11 @@ proc ease_hold_buffers {{every_flavour 0}} {
                 lappend buffers [[$iterm getInst] getName]
             }
         }
-        lappend short [list [get_property $path endpoint] [lsort -unique $buffers]]
+        lappend short [list [get_property $path endpoint] [lsort -unique $buffers] $bias]
     }
     set eased 0
     foreach entry $short {
-        lassign $entry end buffers
+        lassign $entry end buffers bias
         foreach name $buffers {
             set inst [$block findInst $name]
             set cells $delay_cells
@@ -159,7 +168,7 @@ proc ease_hold_buffers {{every_flavour 0}} {
                 set cells [lmap cell $delay_cells {string map [list _75t_L _75t_$flavour] $cell}]
             }
             set index [lsearch $cells [[$inst getMaster] getName]]
-            while {$index > 0 && [get_property $end slack_max] < 0.0} {
+            while {$index > 0 && [get_property $end slack_max] + $bias < 0.0} {
                 $inst swapMaster [[ord::get_db] findMaster [lindex $cells [incr index -1]]]
                 if {[get_property [get_pins [$inst getName]/Y] slack_min] < 0.0} {
                     $inst swapMaster [[ord::get_db] findMaster [lindex $cells [incr index]]]
