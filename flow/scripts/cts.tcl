@@ -445,6 +445,8 @@ if {$gate ne "NULL"} {
     lassign [$gate getLocation] gate_x gate_y
     set fast [string map {_75t_R _75t_SL _75t_L _75t_SL} [[$gate getMaster] getName]]
     $gate swapMaster [[ord::get_db] findMaster $fast]
+    # The estimates are renewed after the swap: insert_buffer stopped on them otherwise (EST-0104)
+    estimate_parasitics -placement
     foreach stage {1 2} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins u_input_gate.u_icg/CLK] \
             -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
