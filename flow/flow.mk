@@ -129,19 +129,13 @@ $(B)/6_route.odb: $(B)/6_route.inputs
 # Timing repair on the routed database with its extracted parasitics, and an incremental route
 # In the first pass the bank took its routed database as it was: with its 1,705 and more hold buffers the ECO's
 # route had 9,414 violations left after ten iterations. With the chains restitched its hold misses are fewer. The
-# top has no ECO yet, since its route is left unfinished.
-ECO_SCRIPT := $(if $(PARTITIONS_$(LEVEL)),eco_top,eco)
-ECO_SKIP_brant_l2s := 1
+# top's ECO swaps threshold flavours in place and routes nothing again (eco_vt.tcl).
+ECO_SCRIPT := $(if $(PARTITIONS_$(LEVEL)),eco_vt,eco)
 $(B)/7_eco.inputs: $(B)/6_route.odb FORCE
-	@$(STAMP) $@ $(B)/6_route.odb $(B)/6_route.spef $(PARTITION_VIEWS) $(COMMON) flow/scripts/fill.tcl flow/scripts/eco.tcl \
-		$(if $(PARTITIONS_$(LEVEL)),flow/scripts/eco_top.tcl ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)) ECO_SKIP=$(ECO_SKIP_$(LEVEL))
+	@$(STAMP) $@ $(B)/6_route.odb $(B)/6_route.spef $(PARTITION_VIEWS) $(COMMON) flow/scripts/$(ECO_SCRIPT).tcl \
+		$(if $(PARTITIONS_$(LEVEL)),,flow/scripts/fill.tcl)
 $(B)/7_eco.odb: $(B)/7_eco.inputs
-ifeq ($(ECO_SKIP_$(LEVEL)),1)
-	@echo "$(LEVEL): no eco in this pass"
-	@cp $(B)/6_route.odb $@
-else
 	$(call openroad_stage,$(ECO_SCRIPT))
-endif
 
 # Final database, DEF, netlist, parasitics and timing
 $(B)/final.inputs: $(B)/7_eco.odb FORCE

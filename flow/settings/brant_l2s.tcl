@@ -68,3 +68,7 @@ set settings(input_register_lead) 30.0
 # the top has no ECO (global_route.tcl)
 set settings(restitch_repair)    1
 set settings(chain_heads_at_grt) 1
+
+# ECO (eco_vt.tcl): threshold swaps in place on the routed database, to these margins (ps)
+set settings(eco_setup_margin) 5.0
+set settings(eco_hold_margin)  3.0

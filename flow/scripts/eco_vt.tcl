@@ -1,0 +1,179 @@
+# ECO of the top on its routed database: threshold swaps in place
+# The top's ECO routes nothing again: every signal net routed again from its guides took the top's router some three
+# hours (top-9a), and a cell that moves or grows does the same to its neighbours' wires. A cell of another threshold
+# flavour has the same outline and pins in this kit, so a swap leaves every wire where it is. Setup is mended with
+# faster flavours along the paths that miss it at SS, and hold with slower ones along the paths that miss it at FF,
+# each swap kept only where it mends its endpoint and leaves the other check at the swapped cell's output within
+# its margin. The parasitics are read ahead of the constraints, as in sign-off, and paths from the ports are read
+# with the reference's offset from each corner's mean taken off (reference_offset).
+source flow/scripts/common.tcl
+
+read_db $build/6_route.odb
+read_libraries {SS FF}
+set ::clock_tree_built 1
+set_wire_parasitics
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/6_route.spef
+}
+read_constraints func
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+file mkdir $build/reports
+set report $build/reports/7_eco.rpt
+set handle [open $report w]
+close $handle
+proc note {line} {
+    global report
+    puts $line
+    set handle [open $report a]
+    puts $handle $line
+    close $handle
+}
+# Worst slacks from the paths themselves: after swaps, sta::worst_slack_scene read -1118.3 ps of setup at SS where
+# the worst path read -17.7 ps (top-9a's routed database)
+proc slacks {label} {
+    foreach corner {SS FF} {
+        set line [format "%s %s:" $label $corner]
+        foreach kind {max min} check {setup hold} {
+            set paths [find_timing_paths -corner $corner -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+            append line [format " %s %.1f" $check [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]]
+        }
+        note $line
+    }
+}
+slacks "before eco"
+set offset(SS) [reference_offset SS]
+set offset(FF) [reference_offset FF]
+note [format "eco: budgets' reference %.1f ps from the mean at SS, %.1f ps at FF" $offset(SS) $offset(FF)]
+
+# The flavours of a cell, slowest first, that share its outline
+set flavours {R L SL}
+proc flavour_master {master flavour} {
+    global db
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] - stem]} {
+        return NULL
+    }
+    set other [$db findMaster $stem$flavour]
+    if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+        return NULL
+    }
+    return $other
+}
+proc flavour_of {master} {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] - flavour]} {
+        return $flavour
+    }
+    return ""
+}
+
+# The cells of a path's data part that may change flavour, by name, with their output pins: no partition, no clock
+# cell and no tie
+proc path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set net [$iterm getNet]
+        if {[$master isBlock] || [string match TIE* [$master getName]] || [string match ICG* [$master getName]]
+                || ($net ne "NULL" && [$net getSigType] eq "CLOCK") || [flavour_of $master] eq ""} {
+            continue
+        }
+        lappend cells [list [$inst getName] $pin]
+    }
+    return $cells
+}
+
+# One pass over the paths that miss a check by less than its margin. kind is max (setup at SS, faster flavours) or
+# min (hold at FF, slower flavours); guard is the other check's margin at the swapped cell's output. The paths are
+# read whole before any swap, since a swap updates the timing and drops the paths found before it (a crash in
+# sta::Path::vertex); pins outlive it.
+proc mend {kind margin guard} {
+    global offset flavours block
+    set corner [expr {$kind eq "max" ? "SS" : "FF"}]
+    set other [expr {$kind eq "max" ? "slack_min" : "slack_max"}]
+    set own [expr {$kind eq "max" ? "slack_max" : "slack_min"}]
+    set step [expr {$kind eq "max" ? 1 : -1}]
+    set reach [expr {$margin + abs($offset($corner))}]
+    set found {}
+    foreach path [find_timing_paths -corner $corner -path_delay $kind -group_path_count 3000 -endpoint_path_count 1 \
+            -slack_max $reach] {
+        # Setup of a port path reads the offset more, hold less
+        set port [[get_property $path startpoint] is_top_level_port]
+        set bias [expr {$port ? ($kind eq "max" ? $offset(SS) : -$offset(FF)) : 0.0}]
+        if {[get_property $path slack] + $bias >= $margin} {
+            continue
+        }
+        # Hold is mended nearest the endpoint first, where the fewest other paths pass
+        set cells [path_cells $path]
+        if {$kind eq "min"} {
+            set cells [lreverse $cells]
+        }
+        lappend found [list [get_property $path endpoint] $bias $cells]
+    }
+    set swaps 0
+    foreach entry $found {
+        lassign $entry end bias cells
+        foreach cell $cells {
+            lassign $cell name pin
+            set slack [expr {[get_property $end $own] + $bias}]
+            if {$slack >= $margin} {
+                break
+            }
+            set inst [$block findInst $name]
+            set master [$inst getMaster]
+            set index [expr {[lsearch $flavours [flavour_of $master]] + $step}]
+            if {$index < 0 || $index >= [llength $flavours]} {
+                continue
+            }
+            set swap [flavour_master $master [lindex $flavours $index]]
+            if {$swap eq "NULL"} {
+                continue
+            }
+            set kept [get_property $pin $other]
+            $inst swapMaster $swap
+            set after [expr {[get_property $end $own] + $bias}]
+            set held [get_property $pin $other]
+            if {$after <= $slack || $held < min($guard, $kept)} {
+                $inst swapMaster $master
+                continue
+            }
+            incr swaps
+        }
+    }
+    return $swaps
+}
+
+set setup_margin $settings(eco_setup_margin)
+set hold_margin  $settings(eco_hold_margin)
+foreach round {1 2 3} {
+    set faster [mend max $setup_margin $hold_margin]
+    set slower [mend min $hold_margin $setup_margin]
+    note "eco: round $round, $faster swaps to faster flavours, $slower to slower ones"
+    slacks "eco round $round"
+    if {$faster + $slower == 0} {
+        break
+    }
+}
+
+tee -append -file $report { report_checks -path_delay max -corner SS -format full_clock_expanded -digits 1 }
+tee -append -file $report { report_checks -path_delay min -corner FF -format full_clock_expanded -digits 1 }
+
+# The flavour mix after the swaps
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+    set flavour [flavour_of [$inst getMaster]]
+    if {$flavour ne ""} {
+        dict incr counts $flavour
+    }
+}
+note "eco: cells by flavour [join [lmap {flavour count} $counts {format "%s %d" $flavour $count}] ", "]"
+write_db $build/7_eco.odb
