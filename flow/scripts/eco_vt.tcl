@@ -167,10 +167,14 @@ foreach round {1 2 3} {
 tee -append -file $report { report_checks -path_delay max -corner SS -format full_clock_expanded -digits 1 }
 tee -append -file $report { report_checks -path_delay min -corner FF -format full_clock_expanded -digits 1 }
 
-# The flavour mix after the swaps
+# The flavour mix after the swaps, fill, decap and taps aside
 set counts [dict create R 0 L 0 SL 0]
 foreach inst [$block getInsts] {
-    set flavour [flavour_of [$inst getMaster]]
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+        continue
+    }
+    set flavour [flavour_of $master]
     if {$flavour ne ""} {
         dict incr counts $flavour
     }
