@@ -31,10 +31,10 @@ l2s_bank,core_area_um2,22643.2
 l2s_bank,die_area_um2,23083.7
 l2s_bank,excepted_endpoints,0
 l2s_bank,exceptions,2
-l2s_bank,hold_slack_ns,-0.009549
+l2s_bank,hold_slack_ns,0.002108
 l2s_bank,period_ns,0.943
 l2s_bank,power_mw,66.6034
-l2s_bank,setup_slack_ns,-0.032617
+l2s_bank,setup_slack_ns,0.000636
 l2s_bank,synth_cells,20065
 l2s_bank,timed_endpoints,37562
 l2s_bank,wire_length_um,293046
