@@ -2,9 +2,9 @@
 # The top's ECO routes nothing again: every signal net routed again from its guides took the top's router some three
 # hours (top-9a), and a cell that moves or grows does the same to its neighbours' wires. A cell of another threshold
 # flavour has the same outline and pins in this kit, so a swap leaves every wire where it is. Setup is mended with
-# faster flavours along the paths that miss it at SS, and hold with slower ones along the paths that miss it at FF,
-# each swap kept only where it mends its endpoint and leaves the other check at the swapped cell's output within
-# its margin. The parasitics are read ahead of the constraints, as in sign-off, and paths from the ports are read
+# faster flavours along the paths that miss it at SS, and hold with slower ones along the paths that miss it at FF
+# and at SS, each swap kept only where it mends its endpoint and leaves the other check at the swapped cell's output
+# within its margin. The parasitics are read ahead of the constraints, as in sign-off, and paths from the ports are read
 # with the reference's offset from each corner's mean taken off (reference_offset).
 source flow/scripts/common.tcl
 
@@ -92,13 +92,12 @@ proc path_cells {path} {
     return $cells
 }
 
-# One pass over the paths that miss a check by less than its margin. kind is max (setup at SS, faster flavours) or
-# min (hold at FF, slower flavours); guard is the other check's margin at the swapped cell's output. The paths are
+# One pass over the paths that miss a check by less than its margin at one corner. kind is max (setup, faster
+# flavours) or min (hold, slower flavours); guard is the other check's margin at the swapped cell's output. The paths are
 # read whole before any swap, since a swap updates the timing and drops the paths found before it (a crash in
 # sta::Path::vertex); pins outlive it.
-proc mend {kind margin guard} {
+proc mend {kind corner margin guard} {
     global offset flavours block
-    set corner [expr {$kind eq "max" ? "SS" : "FF"}]
     set other [expr {$kind eq "max" ? "slack_min" : "slack_max"}]
     set own [expr {$kind eq "max" ? "slack_max" : "slack_min"}]
     set step [expr {$kind eq "max" ? 1 : -1}]
@@ -108,7 +107,7 @@ proc mend {kind margin guard} {
             -slack_max $reach] {
         # Setup of a port path reads the offset more, hold less
         set port [[get_property $path startpoint] is_top_level_port]
-        set bias [expr {$port ? ($kind eq "max" ? $offset(SS) : -$offset(FF)) : 0.0}]
+        set bias [expr {$port ? ($kind eq "max" ? $offset($corner) : -$offset($corner)) : 0.0}]
         if {[get_property $path slack] + $bias >= $margin} {
             continue
         }
@@ -155,8 +154,9 @@ proc mend {kind margin guard} {
 set setup_margin $settings(eco_setup_margin)
 set hold_margin  $settings(eco_hold_margin)
 foreach round {1 2 3} {
-    set faster [mend max $setup_margin $hold_margin]
-    set slower [mend min $hold_margin $setup_margin]
+    set faster [mend max SS $setup_margin $hold_margin]
+    # Hold is mended at both corners: top-11b's ECO mended it at FF only, and left -16.3 ps at SS
+    set slower [expr {[mend min FF $hold_margin $setup_margin] + [mend min SS $hold_margin $setup_margin]}]
     note "eco: round $round, $faster swaps to faster flavours, $slower to slower ones"
     slacks "eco round $round"
     if {$faster + $slower == 0} {
