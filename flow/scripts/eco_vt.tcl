@@ -151,15 +151,69 @@ proc mend {kind corner margin guard} {
     return $swaps
 }
 
+# Slew
+# The top repairs no slew after its route: top-signoff-11b read 11 pins over the limit at SS, all loads of one BUFx5
+# of the regular flavour (place17384, 32 loads, 0.334 ns against 0.32 ns). The driver of each pin over the limit takes
+# the next faster flavour, kept where the pin's slew falls and hold at the driver's output stays within its margin.
+proc sta_pin {iterm} {
+    return [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+proc mend_slew {margin} {
+    global block build flavours
+    set listing $build/reports/7_eco_slew.txt
+    tee -quiet -file $listing { report_check_types -max_slew -violators }
+    set handle [open $listing]
+    set text [read $handle]
+    close $handle
+    set swaps 0
+    set seen [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - name term]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $term]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+            continue
+        }
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set driver [$output getInst]
+        set master [$driver getMaster]
+        set index [expr {[lsearch $flavours [flavour_of $master]] + 1}]
+        if {$index <= 0 || $index >= [llength $flavours] || [$master isBlock]} {
+            continue
+        }
+        set swap [flavour_master $master [lindex $flavours $index]]
+        if {$swap eq "NULL"} {
+            continue
+        }
+        set pin [sta_pin $iterm]
+        set out [sta_pin $output]
+        set slew [get_property $pin slew_max]
+        set kept [get_property $out slack_min]
+        $driver swapMaster $swap
+        if {[get_property $pin slew_max] >= $slew || [get_property $out slack_min] < min($margin, $kept)} {
+            $driver swapMaster $master
+            continue
+        }
+        incr swaps
+    }
+    return $swaps
+}
+
 set setup_margin $settings(eco_setup_margin)
 set hold_margin  $settings(eco_hold_margin)
 foreach round {1 2 3} {
+    set sharper [mend_slew $hold_margin]
     set faster [mend max SS $setup_margin $hold_margin]
     # Hold is mended at both corners: top-11b's ECO mended it at FF only, and left -16.3 ps at SS
     set slower [expr {[mend min FF $hold_margin $setup_margin] + [mend min SS $hold_margin $setup_margin]}]
-    note "eco: round $round, $faster swaps to faster flavours, $slower to slower ones"
+    note "eco: round $round, $sharper swaps for slew, $faster to faster flavours for setup, $slower to slower ones for hold"
     slacks "eco round $round"
-    if {$faster + $slower == 0} {
+    if {$sharper + $faster + $slower == 0} {
         break
     }
 }
