@@ -13,10 +13,10 @@ brant_l2s,exceptions,2
 brant_l2s,hit_latency_bank1_minus_bank0,0
 brant_l2s,hit_latency_bank2_minus_bank0,0
 brant_l2s,hit_latency_bank3_minus_bank0,0
-brant_l2s,hold_slack_ns,-0.015035
+brant_l2s,hold_slack_ns,-0.01633
 brant_l2s,period_ns,0.943
 brant_l2s,power_mw,349.741
-brant_l2s,setup_slack_ns,-0.143362
+brant_l2s,setup_slack_ns,-0.024579
 brant_l2s,synth_cells,29517
 brant_l2s,timed_endpoints,65458
 brant_l2s,wire_length_um,1.03195e+06

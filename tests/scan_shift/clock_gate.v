@@ -1,7 +1,8 @@
-// Integrated clock gate, which the kit's Liberty leaves without a function
+// Integrated clock gate, which the kit's Liberty leaves without a function, in each threshold flavour that the
+// levels use (the bank's input gate is of the fastest one since the eleventh pass)
 /* verilator lint_off LATCH */
 /* verilator lint_off COMBDLY */
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+module icg_model (GCLK, ENA, SE, CLK);
     output GCLK;
     input  ENA;
     input  SE;
@@ -17,4 +18,28 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
     assign GCLK = CLK & enable;
 
+endmodule
+
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input  ENA;
+    input  SE;
+    input  CLK;
+    icg_model u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input  ENA;
+    input  SE;
+    input  CLK;
+    icg_model u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx1_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input  ENA;
+    input  SE;
+    input  CLK;
+    icg_model u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule

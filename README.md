@@ -8,7 +8,7 @@ placements of one bank partition `l2s_bank`, and 57 memory macros. Requests
 enter on the west edge, responses leave on the east edge and the memory link is
 on the north edge.
 
-![The routed slice as drawn in its GDS, M2 to M9 (release-2)](runs/brant_l2s_layout.png)
+![The routed slice as drawn in its GDS (top-11d, a trial build of the eleventh pass)](runs/eleventh_pass_top_layout.png)
 
 ## Status
 
@@ -86,28 +86,51 @@ rebuilt the tag as tag-9d figure for figure and signed off both partitions;
 its top was stopped in placement to free the machine for top-10b
 (runs/release_runs.rst).
 
+The eleventh pass (runs/eleventh_pass.rst, trial builds from worktrees of
+main's commits, not a release run):
+
+- The bank's input clock gate takes the fastest flavour behind two BUFx2,
+  and the ECO eases hold buffers on port paths with the budget reference's
+  offset, as sign-off reads them. The bank rebuilt so by `make` from the
+  floorplan (bank-11) ends `SIGNOFF PASS` with 28 checks passed, setup +0.6 ps
+  and hold +2.1 ps (bank-signoff-16, record-bank-11).
+- The tag rebuilt by `make` from the floorplan on the same scripts (tag-11)
+  has the same netlist and DEF as tag-eco-10d, which tag-signoff-20 signed
+  off.
+- The top has an ECO that swaps threshold flavours in place and routes
+  nothing again (`flow/scripts/eco_vt.tcl`). The top built by `make` on
+  bank-pass10's and tag-eco-10d's views routes with no violation in 50
+  minutes at eight threads (top-11b), and its sign-off, after the ECO, leaves
+  slack and static drop open: setup -24.6 ps at SS on 24 endpoints, 23 of
+  them scan feeds into the banks, and hold -16.3 ps at SS on one scan hop
+  (top-11d, top-signoff-11d). Clocks, the slew limit, routing, LVS and DRC
+  pass there. Flat timing reads setup -32.1 ps at SS and hold -15.3 ps at FF
+  with every driver annotated (flat-11d).
+- The scan feeds' setup at the top and the flat timing's hold at FF come
+  from the banks' clock pins arriving some 50 ps earlier on the routed wires
+  than on the estimates that the tree was balanced on; the scan hop's hold
+  comes from a register under tap 9 clocked 127 ps before the output stage's
+  register that it feeds. The top has not yet been built on bank-11's views,
+  whose clock-tree paths are 20 ps longer than bank-pass10's.
+
 The RTL is frozen (see the specification's *RTL freeze*), with two changes
 since: S2 registers its choice a cycle ahead (runs/seventh_pass_top.rst), and
 each link has a link-up register of its own (runs/ninth_pass.rst).
 
-Closed: the tag, whose every check passes (tag-signoff-20, on trial scripts
-now committed, not yet a release run); the bench, coverage, mutants and
-gate-level simulation at every level; equivalence and crossings at every
-level; hold, routing, DRC (48 of 240 windows), LVS, clocks, the slew limit,
-static drop, the die-area goal and every other check but setup in the bank
-(bank-signoff-14);
-clock slew, capacitance, LVS and the die-area goal at the top (release-2,
-top-signoff-9a, lvs-9e), and its DRC in release-2 (not rerun on the new
-grid); scan shift through every chain of every level, the reset simulation
-and the layout targets (layout-targets-6, in release-2; scan shift of both
-partitions again in release-3).
+Closed: both partitions, whose every check passes (tag-signoff-20 on
+tag-eco-10d, which main's scripts rebuild as tag-11; bank-signoff-16 on
+bank-11), on trial builds of committed scripts, not yet a release run; the
+bench, coverage, mutants and gate-level simulation at every level;
+equivalence and crossings at every level; at the top, clocks (port-register
+skew and clock slew), the slew limit, routing with no marker, LVS, DRC and the
+die-area goal (top-signoff-11d); scan shift through every chain of every
+level, the reset simulation and the layout targets (layout-targets-11 on
+bank-11, tag-eco-10d and top-11d).
 
-Open, each with its figure below and its row in `signoff/pending`: setup in
-the bank (27.1 ps); at the top setup, hold, port-register skew, the slew
-limit and the two router markers (top-signoff-9a, on release-2's partitions
-and the ninth pass's scripts), and static drop at the banks' nodes; and flat
-timing of the slice. The bank's global-route overflow (203 in bank-pass10)
-has no row, because the sign-off command does not check it.
+Open, each with its figure below and its row in `signoff/pending`: at the top
+setup and hold (top-signoff-11d) and static drop at the banks' nodes; and flat
+timing of the slice (flat-11d). The bank's global-route overflow (169 in
+bank-11) has no row, because the sign-off command does not check it.
 
 ## Targets and results
 
@@ -121,22 +144,22 @@ has no row, because the sign-off command does not check it.
 | Coverage | 90% of lines and branches | 99.72% lines, 99.19% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | release-2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 26 of 30, 18 of 20 | release-2 |
 | Gate-level simulation | passes | 24 of 24 at every level, on each level's synthesized and final netlists | release-2; tag-signoff-14 |
-| Setup at every corner and mode | no negative slack | tag passes (+3.3 ps); bank -27.1 ps at SS from `cmd_valid` to the input gate (14 endpoints); top -74.4 ps at SS `func` (258 endpoints) and -1.1 ps at `rsp_id[10]` (release-2: -143.4 ps and -103.7 ps at `rsp_link_up`) | tag-signoff-20; bank-signoff-14; top-signoff-9a |
-| Hold at every corner and mode | no negative slack | tag passes (+4.4 ps at FF); bank passes; top -15.8 ps at SS, -15.5 ps at TT, -12.7 ps at FF, all on chain heads | tag-signoff-20; bank-signoff-14; top-signoff-9a |
-| Clock slew | at most 60 ps (sign-off) | bank 32.3 ps; tag 53.5 ps; top 24.3 ps | bank-signoff-13; tag-signoff-20; top-signoff-9a |
+| Setup at every corner and mode | no negative slack | tag passes (+3.3 ps); bank passes (+0.6 ps); top -24.6 ps at SS `func` on 24 endpoints, 23 of them scan feeds into the banks (top-9a: -74.4 ps on 258) | tag-signoff-20; bank-signoff-16; top-signoff-11d |
+| Hold at every corner and mode | no negative slack | tag passes (+4.4 ps at FF); bank passes (+2.1 ps); top -16.3 ps at SS and -0.9 ps at TT on one scan hop, FF passes | tag-signoff-20; bank-signoff-16; top-signoff-11d |
+| Clock slew | at most 60 ps (sign-off) | bank 32.2 ps; tag 53.5 ps; top passes | bank-signoff-16; tag-signoff-20; top-signoff-11d |
 | DRC, LVS | clean | tag clean; bank clean with no router marker (48 of 240 windows); top LVS clean with the rebuilt tag, DRC clean in release-2 (342 of 1,710 windows, not rerun), 2 router markers | tag-signoff-20; bank-signoff-13; lvs-9e, top-signoff-9a, release-2 |
-| Static drop | 1% in each partition, 2% at the top | bank 0.52% (VDD), 0.46% (VSS); tag 0.85%; top 2.54% (VSS) and 2.79% (VDD) at the banks' nodes, 0.38% and 0.49% on its own cells (release-2: 37.3% and 33.8%) | bank-signoff-13; tag-signoff-20; top-signoff-9a |
+| Static drop | 1% in each partition, 2% at the top | bank 0.52%; tag 0.85%; top 2.54% (VSS) and 2.79% (VDD) at the banks' nodes, 0.38% and 0.49% on its own cells | bank-signoff-16; tag-signoff-20; top-signoff-11b and -9a |
 | Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,037 synthesized, 30,102 final | bank-pass10 |
 | Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,805 synthesized, 20,251 final | tag-9d |
 | Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 29,533 synthesized, 65,084 final | top-9a |
-| Utilization | bank 52%, tag 54% on the final layout | bank 53.2%, tag 54.1%, both within 2 points; bank-pass10 53.9% | layout-targets-6 (release-2); bank-pass10 |
-| SLVT share | at most 35% | bank 1.7%, tag 1.6%, top 2.7%, slice 2.0% | layout-targets-6 (release-2) |
+| Utilization | bank 52%, tag 54% on the final layout | bank 54.0%, tag 54.2%, both within 2 points | layout-targets-11 (bank-11, tag-eco-10d) |
+| SLVT share | at most 35% | bank 2.4%, tag 1.6%, top 3.5%, slice 2.7% | layout-targets-11 |
 | Die area (the limits' goal) | bank at most 23,100 um2, tag 8,250, slice 169,000 | bank 193.43 x 119.34 um (23,084 um2), tag 69.98 x 117.45 um (8,220), slice 567.97 x 295.92 um (168,074), all pass | release-2 |
 | Outline | about 2:1 | 568.0 x 295.9 um (1.92:1) | layout-targets-6 (release-2) |
 | Plain channels | at most 12 um | 5.95 to 6.05 um | layout-targets-6 (release-2) |
-| Bank global route | no overflow | 203 (bank-pass9: 494, release-2: 559) | bank-pass10 |
-| Top global route | no overflow | none, setup -55.2 ps at SS, no pin over the slew limit (top-9a: -53.2 ps and 30 pins) | top-10b |
-| Flat timing of the slice | no negative slack | setup -143.4 ps at SS `func` (399 endpoints), -21.6 ps at TT; hold -35.1 ps at SS `func`, -47.9 ps at SS `shift`, -21.3 ps at FF `shift` (flat-2: -799.9 and -478.8 ps) | flat-3 (release-2) |
+| Bank global route | no overflow | 169 (bank-pass10: 203, release-2: 559) | bank-11 |
+| Top global route | no overflow | none; setup -60.9 ps at SS read with both corners in one session, no pin over the slew limit | top-11b |
+| Flat timing of the slice | no negative slack | setup -32.1 ps at SS `func` (77 endpoints); hold -16.3 ps at SS, -4.6 ps at TT, -15.3 ps at FF `func` (132 endpoints), every driver annotated (flat-3: -143.4 ps and -47.9 ps) | flat-11d (top-11d) |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
 project's synthesis script; the final counts include repair and hold buffers,
@@ -159,7 +182,8 @@ sixth in [runs/sixth_pass_partitions.rst](runs/sixth_pass_partitions.rst),
 [runs/ninth_pass.rst](runs/ninth_pass.rst) and
 [runs/ninth_pass_bank.rst](runs/ninth_pass_bank.rst), the tenth in
 [runs/tenth_pass.rst](runs/tenth_pass.rst) and
-[runs/tenth_pass_bank.rst](runs/tenth_pass_bank.rst), and the release runs in
+[runs/tenth_pass_bank.rst](runs/tenth_pass_bank.rst), the eleventh in
+[runs/eleventh_pass.rst](runs/eleventh_pass.rst), and the release runs in
 [runs/release_runs.rst](runs/release_runs.rst). The bench,
 mutant and model runs are in [runs/bench_closure.rst](runs/bench_closure.rst).
 
