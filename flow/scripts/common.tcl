@@ -34,6 +34,20 @@ proc read_libraries {corners} {
     }
 }
 
+# A line for the log and for a report: note REPORT LINE, or note LINE for the stage's own report, $::report
+proc note {args} {
+    if {[llength $args] == 2} {
+        lassign $args report line
+    } else {
+        set report $::report
+        set line [lindex $args 0]
+    }
+    puts $line
+    set handle [open $report a]
+    puts $handle $line
+    close $handle
+}
+
 proc read_constraints {mode} {
     global level
     read_sdc flow/sdc/$level.$mode.sdc

@@ -532,12 +532,6 @@ estimate_parasitics -placement
 
 file mkdir $build/reports
 set report $build/reports/5_cts.rpt
-proc note {report line} {
-    puts $line
-    set handle [open $report a]
-    puts $handle $line
-    close $handle
-}
 tee -file $report { report_clock_skew -setup -digits 1 }
 tee -append -file $report { report_clock_skew -hold -digits 1 }
 tee -append -file $report { report_clock_latency -digits 1 }

@@ -20,13 +20,6 @@ foreach inst [$block getInsts] {
 }
 file mkdir $build/reports
 set report $build/reports/7_eco.rpt
-proc note {line} {
-    global report
-    puts $line
-    set handle [open $report a]
-    puts $handle $line
-    close $handle
-}
 set handle [open $report w]
 close $handle
 proc slacks {label} {

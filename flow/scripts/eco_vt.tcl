@@ -23,13 +23,6 @@ file mkdir $build/reports
 set report $build/reports/7_eco.rpt
 set handle [open $report w]
 close $handle
-proc note {line} {
-    global report
-    puts $line
-    set handle [open $report a]
-    puts $handle $line
-    close $handle
-}
 # Worst slacks from the paths themselves: after swaps, sta::worst_slack_scene read -1118.3 ps of setup at SS where
 # the worst path read -17.7 ps (top-9a's routed database)
 proc slacks {label} {

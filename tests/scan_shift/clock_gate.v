@@ -20,26 +20,16 @@ module icg_model (GCLK, ENA, SE, CLK);
 
 endmodule
 
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-    output GCLK;
-    input  ENA;
-    input  SE;
-    input  CLK;
-    icg_model u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+// One module per flavour, each the model above
+`define ICG_FLAVOUR(name) \
+module name (GCLK, ENA, SE, CLK); \
+    output GCLK; \
+    input  ENA; \
+    input  SE; \
+    input  CLK; \
+    icg_model u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK)); \
 endmodule
 
-module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
-    output GCLK;
-    input  ENA;
-    input  SE;
-    input  CLK;
-    icg_model u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
-endmodule
-
-module ICGx1_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
-    output GCLK;
-    input  ENA;
-    input  SE;
-    input  CLK;
-    icg_model u_model (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
-endmodule
+`ICG_FLAVOUR(ICGx1_ASAP7_75t_R)
+`ICG_FLAVOUR(ICGx1_ASAP7_75t_L)
+`ICG_FLAVOUR(ICGx1_ASAP7_75t_SL)
