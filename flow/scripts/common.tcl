@@ -34,6 +34,13 @@ proc read_libraries {corners} {
     }
 }
 
+# A stage's report file, made empty
+proc new_report {path} {
+    file mkdir [file dirname $path]
+    close [open $path w]
+    return $path
+}
+
 # A line for the log and for a report: note REPORT LINE, or note LINE for the stage's own report, $::report
 proc note {args} {
     if {[llength $args] == 2} {

@@ -18,10 +18,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-file mkdir $build/reports
-set report $build/reports/7_eco.rpt
-set handle [open $report w]
-close $handle
+set report [new_report $build/reports/7_eco.rpt]
 proc slacks {label} {
     foreach corner {SS FF} {
         set scene [sta::find_scene $corner]

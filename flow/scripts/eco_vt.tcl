@@ -19,10 +19,7 @@ read_constraints func
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-file mkdir $build/reports
-set report $build/reports/7_eco.rpt
-set handle [open $report w]
-close $handle
+set report [new_report $build/reports/7_eco.rpt]
 # Worst slacks from the paths themselves: after swaps, sta::worst_slack_scene read -1118.3 ps of setup at SS where
 # the worst path read -17.7 ps (top-9a's routed database)
 proc slacks {label} {
