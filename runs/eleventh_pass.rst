@@ -260,7 +260,32 @@ flavour. The flow's own timing on the final parasitics:
     func FF: setup 150.7 (tns 0.0), hold 0.7 (tns 0.0)
     shift FF: setup 2671.2 (tns 0.0), hold 3.1 (tns 0.0)
 
-TOP_SIGNOFF_PLACEHOLDER
+top-signoff-11d judged top-11d whole, with the pending rows as they stood
+before this pass:
+
+.. code-block:: text
+
+    OPEN  slack        setup/func/SS: -24.6 ps, scan_in[49] to u_bank3/scan_in[3]; 24 of 32484 endpoints miss
+                       hold/func/SS: -16.3 ps, _53180_/QN to _53597_/SI; 1 endpoint (TT -0.9 ps, FF passes)
+    FAIL  clocks       nothing fails under the pending row brant_l2s:clocks: remove the row
+    FAIL  electrical   nothing fails under the pending row brant_l2s:electrical: remove the row
+    FAIL  routing      nothing fails under the pending row brant_l2s:routing: remove the row
+    OPEN  ir           drop/VSS 2.54 %, drop/VDD 2.79 % (at most 2)
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed (342 of 1,710 windows)
+    OPEN  levels       l2s_bank: report.json says OPEN (bank-signoff-14)
+    PASS  goals        13 of 13 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF FAIL brant_l2s: 23 passed; failed: routing, clocks, electrical; open: ir, slack, levels
+
+Clocks, the slew limit and routing now pass, and their three rows are
+removed; ``record`` passed against the figures that record-top-11 renewed
+(setup -24.6 ps, hold -16.3 ps). With the rows removed, the same run would
+leave slack, static drop and the bank's level open. It was not run again.
+Of the 24 setup misses, 23 are scan feeds into the banks and one is
+``_52867_/QN`` to ``_41957_/D`` at -10.8 ps. The hold miss is a scan hop from
+a register under tap 9, clocked at 520.3 ps, into the output stage's gate
+group at 647.3 ps, with no cell between that could take a slower flavour.
 
 The banks' clock pins on the routed wires
 -----------------------------------------
