@@ -218,7 +218,7 @@ The top built on its partitions' views: top-11b and top-11d
 
 top-11b builds the top with ``make`` from the floorplan (the synthesized
 netlist taken over, its stamp unchanged) on bank-pass10's and tag-eco-10d's
-views, at eight threads, from commit ``69aee7e``. The tree balanced the banks'
+views, at eight threads, from commit ``69aee7e`` (the ECO script as committed next, with its count of flavours leaving fill out). The tree balanced the banks'
 pins against views 20 ps shorter at FF than release-3's:
 
 .. code-block:: text
