@@ -357,3 +357,9 @@ layout-targets-11 runs ``tests/layout_targets`` on bank-11, tag-eco-10d and
 top-11d: bank utilization 54.0% and tag 54.2% (targets 52% and 54%, 2 points
 either way), SLVT 2.4%, 1.6%, 3.5% and 2.7% on the slice, channels 5.95 to
 6.05 um, outline 1.92:1; all pass, and the broken targets add 10 failures.
+
+The stages' report lines (``note``) and report files (``new_report``) now
+come from ``common.tcl`` instead of a copy in each stage. verify-11v ran the
+ECOs again after that change, in a folder of their own: the tag's ECO on
+tag-11's route gave a report identical to tag-11's, and the top's on
+top-11b's route one identical to top-11d's.
