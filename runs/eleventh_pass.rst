@@ -363,3 +363,28 @@ come from ``common.tcl`` instead of a copy in each stage. verify-11v ran the
 ECOs again after that change, in a folder of their own: the tag's ECO on
 tag-11's route gave a report identical to tag-11's, and the top's on
 top-11b's route one identical to top-11d's.
+
+The partitions aimed later: top-11e
+-----------------------------------
+
+top-11e builds the top by ``make`` from the floorplan on bank-11's and
+tag-eco-10d's views, with the partitions' registers aimed 30 ps after the
+top's on the tree stage's estimates (``settings(partition_lag)`` in
+``cts_top.tcl``), from the measurement above. On the global route the
+partitions' registers stand 16 to 21 ps after the top's mean, where top-11b's
+stood 13 to 17 ps before it:
+
+.. code-block:: text
+
+    cts: u_bank0 registers at 679.7 ps after balancing (pin 303.8, view 375.9), top registers at 648.6 ps
+    SS: setup -56.4 (tns -4346.8), hold 1.0 (tns 0.0)        (global route, SS and FF in one session)
+    FF: setup 132.9 (tns 0.0), hold -6.3 (tns -451.0)
+    SS: top registers 630.7 to 698.1 ps, mean 667.6; 592 port registers -36.8 to +16.7 ps from the mean
+    SS: u_bank0 registers at 686.1 ps (pin 310.2, view 375.9), +18.5 ps from the top's mean
+    SS: u_tag registers at 688.3 ps (pin 424.5, view 263.8), +20.7 ps from the top's mean
+    hold buffers: 5814, cells: 64845
+    global route: overflow 0
+
+The setting is committed on this global-route reading. top-11e's detailed
+route was still running when this pass landed, at one marker after 25
+iterations; no routed or signed-off top has the setting yet.

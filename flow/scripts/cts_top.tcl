@@ -595,6 +595,11 @@ proc clock_tree_synthesis {args} {
 
     # The top's registers against the partitions' at SS, by a delay chain in front of the top's tree or buffers in
     # front of each partition pin, one at a time. A BUFx4 with its short net adds some 25 ps.
+    # The partitions' registers aim settings(partition_lag) ps after the top's on these estimates: the feeds to the
+    # partition pins are long nets at double spacing, whose routed wire capacitance came out at 56% to 82% of the
+    # estimate (top-11b), so that bank 3's pin arrived at 233.7 ps routed against 285.0 ps estimated while the
+    # budgets' reference register stood at 636.3 ps against the top's mean of 658.0 ps.
+    set lag [expr {[info exists settings(partition_lag)] ? $settings(partition_lag) : 0.0}]
     set registers {}
     foreach entry $partition_pins {
         lassign $entry name master iterm
@@ -605,11 +610,11 @@ proc clock_tree_synthesis {args} {
     puts [format "cts: top registers at %.1f ps, partitions' registers at %s ps before balancing" $top \
         [join [lmap {name arrival} $registers {format "%s %.1f" $name $arrival}] ", "]]
     set chain_root clkbuf_top_root/A
-    if {$latest - $top > 10.0} {
+    if {$latest - $top - $lag > 10.0} {
         pad_clock [list $chain_root] 1
         estimate_parasitics -placement
         set step [expr {max(5.0, [mean_clock_arrival clk SS] - $top)}]
-        pad_clock [list $chain_root] [expr {int(round(($latest - $top) / $step)) - 1}]
+        pad_clock [list $chain_root] [expr {int(round(($latest - $top - $lag) / $step)) - 1}]
         detailed_placement
         estimate_parasitics -placement
         set top [mean_clock_arrival clk SS]
@@ -617,7 +622,7 @@ proc clock_tree_synthesis {args} {
     foreach entry $partition_pins {
         lassign $entry name master iterm
         for {set step 0} {$step < 16} {incr step} {
-            if {$top - [pin_arrival $name/clk] - [view_insertion $master] < 12.5} {
+            if {$top + $lag - [pin_arrival $name/clk] - [view_insertion $master] < 12.5} {
                 break
             }
             pad_clock [list $name/clk] 1

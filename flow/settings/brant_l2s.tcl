@@ -63,6 +63,9 @@ set settings(clock_taps)        {{45 40} {45 110} {45 180} {45 250} {130 150} {2
 # Input ports' registers are clocked this much (ps) ahead of the rest, within the port skew limit, because an input's
 # hold budget counts from the registers' mean arrival
 set settings(input_register_lead) 30.0
+# The partitions' registers are aimed this much (ps) after the top's on the tree stage's estimates, for the feeds to
+# their pins that route faster than estimated (cts_top.tcl)
+set settings(partition_lag)       30.0
 
 # Slew repair after the chains' restitch, and delay cells at the chains' first flops before the global route, since
 # the top has no ECO (global_route.tcl)

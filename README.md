@@ -111,8 +111,10 @@ main's commits, not a release run):
   from the banks' clock pins arriving some 50 ps earlier on the routed wires
   than on the estimates that the tree was balanced on; the scan hop's hold
   comes from a register under tap 9 clocked 127 ps before the output stage's
-  register that it feeds. The top has not yet been built on bank-11's views,
-  whose clock-tree paths are 20 ps longer than bank-pass10's.
+  register that it feeds. The tree stage now aims the partitions' registers
+  30 ps after the top's on its estimates (`settings(partition_lag)`); on
+  bank-11's views that put them 16 to 21 ps after the top's mean on the
+  global route (top-11e, not yet routed to the end or signed off).
 
 The RTL is frozen (see the specification's *RTL freeze*), with two changes
 since: S2 registers its choice a cycle ahead (runs/seventh_pass_top.rst), and
