@@ -386,5 +386,22 @@ stood 13 to 17 ps before it:
     global route: overflow 0
 
 The setting is committed on this global-route reading. top-11e's detailed
-route was still running when this pass landed, at one marker after 25
-iterations; no routed or signed-off top has the setting yet.
+route then ended with no violation after 31 iterations, and its ECO read, on
+its own two-corner session:
+
+.. code-block:: text
+
+    before eco SS: setup -122.8 hold -1.2
+    before eco FF: setup 141.9 hold -6.5
+    eco: round 1, 1 swaps for slew, 455 to faster flavours for setup, 16 to slower ones for hold
+    eco round 3 SS: setup -27.3 hold 5.6
+    eco round 3 FF: setup 141.9 hold -5.2
+
+The worst setup path is again a scan feed, ``scan_in[34]`` to bank 1, whose
+clock pin stands at 250.5 ps on the routed wires against 308.5 ps on the
+global route's estimates; with bank-11's view (375.9 ps) its registers stand
+about 20 ps before the budgets' reference register (646.8 ps), where top-11b's
+stood about 46 ps before it. So the lag took back some 26 ps of the drift, and
+the scan feeds still miss by about as much as before: bank-11's views differ
+from bank-pass10's at the scan pins too, which was not read. The final stage
+was still running when this pass landed, and top-11e has no sign-off.

@@ -114,7 +114,8 @@ main's commits, not a release run):
   register that it feeds. The tree stage now aims the partitions' registers
   30 ps after the top's on its estimates (`settings(partition_lag)`); on
   bank-11's views that put them 16 to 21 ps after the top's mean on the
-  global route (top-11e, not yet routed to the end or signed off).
+  global route. Routed with no violation, top-11e's ECO still reads a scan
+  feed 27.3 ps short at SS; it has no sign-off yet.
 
 The RTL is frozen (see the specification's *RTL freeze*), with two changes
 since: S2 registers its choice a cycle ahead (runs/seventh_pass_top.rst), and
