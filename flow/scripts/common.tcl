@@ -55,9 +55,33 @@ proc note {args} {
     close $handle
 }
 
+# The level's constraints of a mode. A level with settings(output_margin) closes its outputs' setup that much (ps)
+# inside their budgets, in every stage of the flow but not in its hand-off constraints (::handoff_constraints):
+# the budgets count from the mean clock arrival at the registers, which the top's own timing takes among its own
+# registers and flat timing of the slice among all of them, the partitions' too.
 proc read_constraints {mode} {
-    global level
-    read_sdc flow/sdc/$level.$mode.sdc
+    global level settings
+    set margin [expr {[info exists settings(output_margin)] && ![info exists ::handoff_constraints]
+                      ? $settings(output_margin) : 0.0}]
+    if {$margin == 0.0} {
+        read_sdc flow/sdc/$level.$mode.sdc
+        return
+    }
+    rename ::set_output_delay ::budget_set_output_delay
+    proc ::set_output_delay {args} {
+        set at [lsearch -exact $args -max]
+        if {$at >= 0} {
+            lset args [expr {$at + 1}] [expr {[lindex $args [expr {$at + 1}]] + $::settings(output_margin)}]
+        }
+        uplevel 1 [list ::budget_set_output_delay {*}$args]
+    }
+    set status [catch {read_sdc flow/sdc/$level.$mode.sdc} message options]
+    rename ::set_output_delay {}
+    rename ::budget_set_output_delay ::set_output_delay
+    if {$status} {
+        return -options $options $message
+    }
+    puts [format "constraints: outputs' setup closed %.1f ps inside their budgets (settings(output_margin))" $margin]
 }
 
 # Parasitic estimates from the platform's layer values, with the clock on M5

@@ -5,6 +5,8 @@ set views   $::env(VIEW_DIR)
 set out     $::env(OUT)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set load 10.0
+# The views' input checks are tables on the pin's transition (abstract.tcl); the figure is read at this one (ps)
+set slew 40.0
 
 # Port groups of each partition in the functional mode: label, direction, string match patterns of the ports,
 # input or output delay, share
@@ -30,7 +32,8 @@ set groups {
 }
 set instances {l2s_tag {u_tag} l2s_bank {u_bank0 u_bank1 u_bank2 u_bank3}}
 
-# A Liberty timing model's ports: direction, and the setup or clock-to-output figure at the budget's load
+# A Liberty timing model's ports: direction, and the setup figure at the slew above or the clock-to-output figure
+# at the budget's load
 proc interpolate {indices values at} {
     for {set i 1} {$i < [llength $indices] - 1 && [lindex $indices $i] < $at} {incr i} {}
     set x0 [lindex $indices [expr {$i - 1}]]
@@ -41,7 +44,7 @@ proc interpolate {indices values at} {
 }
 
 proc model_ports {path} {
-    global load
+    global load slew
     set handle [open $path]
     set ports {}
     set pin ""
@@ -65,7 +68,8 @@ proc model_ports {path} {
                    || $kind eq "rising_edge" && $quantity in {cell_rise cell_fall})
                   && [regexp {values\("([^"]*)"\)} $line -> text]} {
             set values [split $text ,]
-            set figure [expr {[llength $values] > 1 ? [interpolate $indices $values $load] : [lindex $values 0]}]
+            set at [expr {$kind eq "setup_rising" ? $slew : $load}]
+            set figure [expr {[llength $values] > 1 ? [interpolate $indices $values $at] : [lindex $values 0]}]
             dict set ports $pin figure [expr {max([dict get $ports $pin figure], $figure)}]
         }
     }

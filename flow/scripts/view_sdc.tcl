@@ -10,8 +10,9 @@ foreach corner {SS TT FF} {
     read_spef -corner $corner $build/final.spef
 }
 
-# Sign-off constraints, with the clock port's driver
+# Sign-off constraints, with the clock port's driver and without the flow's margins
 set ::clock_tree_built 1
+set ::handoff_constraints 1
 read_constraints $mode
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 3 $out/$level.$mode.sdc

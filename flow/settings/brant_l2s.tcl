@@ -64,8 +64,13 @@ set settings(clock_taps)        {{45 40} {45 110} {45 180} {45 250} {130 150} {2
 # hold budget counts from the registers' mean arrival
 set settings(input_register_lead) 30.0
 # The partitions' registers are aimed this much (ps) after the top's on the tree stage's estimates, for the feeds to
-# their pins that route faster than estimated (cts_top.tcl)
-set settings(partition_lag)       30.0
+# their pins that route faster than estimated (cts_top.tcl). At 30 ps the banks' registers stood 33 to 42 ps before
+# the top's on top-12c's extracted wires (flat timing at SS), which cost the banks' inputs setup and their outputs
+# hold, and put the slice's mean 23 ps before the top's.
+set settings(partition_lag)       45.0
+# Outputs' setup closed this much (ps) inside their budgets in the flow (common.tcl), for flat timing, whose budget
+# reference stood 23 ps before the top's own on top-12c
+set settings(output_margin)       15.0
 # Hold repair at the tree stage keeps this much (ps) in hand. With the partitions aimed later on the estimates, the
 # banks' outputs into the write-back entries' late leaves met 6 ps there and read -5.2 ps at FF routed (top-11e).
 set settings(hold_margin)         12.0
