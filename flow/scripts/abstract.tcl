@@ -45,6 +45,16 @@ if {$corner eq "SS"} {
 set view $build/$level.[string tolower $corner].lib
 set inputs [all_inputs -no_clocks]
 
+set texts {}
+foreach slew $input_slews {
+    set_input_transition $slew $inputs
+    write_timing_model -library_name ${level}_[string tolower $corner] $view.$slew
+    set handle [open $view.$slew]
+    lappend texts [read $handle]
+    close $handle
+    file delete $view.$slew
+}
+
 # The partition's derates in its checks
 # The model is written at nominal delays: write_timing_model sets the derates aside. The top derates a view's
 # clock-to-output arcs as its own cells, but a setup or hold check is no delay, so the partition's own OCV on its
@@ -78,15 +88,6 @@ proc ocv_raise {pin kind edge} {
         error "$pin has a $kind check in the model but no $side slack of its $edge edge ($plain, $late)"
     }
     return [expr {max(0.0, $plain - $late)}]
-}
-set texts {}
-foreach slew $input_slews {
-    set_input_transition $slew $inputs
-    write_timing_model -library_name ${level}_[string tolower $corner] $view.$slew
-    set handle [open $view.$slew]
-    lappend texts [read $handle]
-    close $handle
-    file delete $view.$slew
 }
 
 # The checks of each model in file order: {start end rise fall} of each check's two scalar groups
