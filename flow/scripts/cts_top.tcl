@@ -381,9 +381,60 @@ proc spread {values} {
     return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
+# A tie cell for each partition input held at a constant
+# Synthesis gives all of the top's constants one tie cell of each value, whose net then runs to every partition pin
+# held at that value: the banks' cmd_addr[1:0] and cmd_wb_entry[3:2], which name the bank. The partitions' views
+# give their inputs a max_transition of 160 ps, and repair buffers no tie net: on top-13a's global route the two
+# nets, 61 and 64 fF of wire, reached seven of those pins at 334 to 376 ps. Each such pin gets a tie cell of its own
+# beside it, and a tie cell left with no load is removed.
+proc partition_ties {} {
+    set block [ord::get_db_block]
+    set ties {}
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match TIE* [$master getName]]} {
+            continue
+        }
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            set name "tie_[string map {[ _ ] _} [[$iterm getInst] getName]_[[$iterm getMTerm] getName]]"
+            set tie [odb::dbInst_create $block $master $name]
+            set tied [odb::dbNet_create $block ${name}_net]
+            $iterm disconnect
+            $iterm connect $tied
+            [$tie findITerm [[$output getMTerm] getName]] connect $tied
+            lassign [$iterm getAvgXY] - x y
+            lassign [free_point $x $y] x y
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            lappend ties $tie
+        }
+        if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    if {[llength $ties]} {
+        global_connect
+        legalize_only $ties
+    }
+    puts "cts: [llength $ties] constant partition inputs given tie cells of their own, $removed shared tie cells removed"
+}
+
 proc clock_tree_synthesis {args} {
     global settings
     set block [ord::get_db_block]
+
+    partition_ties
     set port_net [[$block findBTerm clk] getNet]
 
     # Partition clock pins off the port
