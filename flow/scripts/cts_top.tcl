@@ -430,11 +430,38 @@ proc partition_ties {} {
     puts "cts: [llength $ties] constant partition inputs given tie cells of their own, $removed shared tie cells removed"
 }
 
+# Hold behind the partitions' outputs, for flat timing
+# A view has one clock-to-output arc for both checks, taken from the latest path to the output. On top-12c at FF the
+# top read 240.2 ps from bank 3's clock pin to its out_data[234], where flat timing read 229.4 ps, so hold into the
+# top register straight behind that output read -3.9 ps flat (flat-12c) and +4.2 ps at the top (probe-13). The tree
+# stage's hold repair reads the partitions' arcs with an early derate of settings(partition_early_derate) in place
+# of the constraints' 0.95, also after it reads the constraints again; the later stages and the sign-off read them
+# as specified.
+proc derate_partitions {} {
+    global settings
+    set names [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] getName] in $settings(partitions) ? [$inst getName] : [continue]}}]
+    set cells [get_cells $names]
+    if {![llength $names] || [llength $cells] != [llength $names]} {
+        error "cts: [llength $cells] of [llength $names] partition instances found for their derate"
+    }
+    set_timing_derate -cell_delay -early $settings(partition_early_derate) $cells
+    puts [format "cts: early derate %.2f on %d partition instances" $settings(partition_early_derate) [llength $cells]]
+}
+
 proc clock_tree_synthesis {args} {
     global settings
     set block [ord::get_db_block]
 
     partition_ties
+    if {[info exists settings(partition_early_derate)]} {
+        rename ::read_constraints ::cts_read_constraints
+        proc ::read_constraints {mode} {
+            ::cts_read_constraints $mode
+            derate_partitions
+        }
+        derate_partitions
+    }
     set port_net [[$block findBTerm clk] getNet]
 
     # Partition clock pins off the port

@@ -71,6 +71,10 @@ set settings(partition_lag)       45.0
 # Outputs' setup closed this much (ps) inside their budgets in the flow (common.tcl), for flat timing, whose budget
 # reference stood 23 ps before the top's own on top-12c
 set settings(output_margin)       15.0
+# Early derate on the partitions' arcs in the tree stage's hold repair (cts_top.tcl): their views' single
+# clock-to-output arc is the latest path's, and on top-12c at FF bank 3's out_data[234] needed 0.896 to read as
+# early as flat timing
+set settings(partition_early_derate) 0.89
 # Hold repair at the tree stage keeps this much (ps) in hand. With the partitions aimed later on the estimates, the
 # banks' outputs into the write-back entries' late leaves met 6 ps there and read -5.2 ps at FF routed (top-11e).
 set settings(hold_margin)         12.0
