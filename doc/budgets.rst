@@ -188,8 +188,9 @@ Modes and exceptions
 The two modes differ only in the period and in ``scan_en``, which is held at 0
 by case analysis in ``func`` and at 1 in ``shift``. There are no other
 exceptions. The memories have a typical view only, so they carry a 10% derate
-each way on top of the 5% on every cell and net. At the top they are seen only
-in flat timing, since each partition's views already include it.
+each way on top of the 5% on every cell and net. At the top they are seen in
+flat timing, and in the partitions' views through the raise of their input
+checks (below).
 
 The placement flow lifts the case analysis on ``scan_en`` while it repairs the
 design, because repair leaves a constant net unbuffered and ``scan_en`` reaches
@@ -204,6 +205,33 @@ not get the slow clock-to-output. ``make views`` writes them again from the
 final databases and holds every clock-to-output arc of the SS view to be
 shorter than that of the model with the driver. In views-2 the views written
 again were byte for byte those that top-pass4 was built on.
+
+The inputs' driving cells and the ports' delays are left out of the views'
+session too, and each input's setup and hold check is a table on the pin's own
+transition (``flow/scripts/abstract.tcl``). The model gives single values,
+taken at the slew that the constraints give the pin, and the top drove some
+partition pins at up to 389.6 ps (pin-slew-12), where a bank's input hold buffer
+is about 0.3 ps slower for each ps of slew than behind the ``BUFx4`` of the
+partition's constraints. So the model is written at input transitions of 5, 20,
+40, 80, 120 and 160 ps, and every input but ``clk`` carries a
+``max_transition`` of 160 ps, which the top's repair and its sign-off's
+electrical check then hold the pin to.
+
+``write_timing_model`` sets the constraints' derates aside, so a view is at
+nominal delays. The top derates the clock-to-output arcs as its own cells, but
+a check is not derated, so the partition's own OCV on its capture clock and on
+the data path behind each input would be lost. Each input is therefore launched
+at the clock's edge after the models are written, and its worst slack with the
+partition's derates and without them gives the amount by which each of its
+checks is raised, for each edge. At SS the bank's setup checks rise by 18.7 ps
+on average (22.2 ps at most) and its hold checks by 19.4 ps (23.0 ps); at FF by
+10.8 ps and 11.2 ps. Read through these views, top-12c's routed layout gives
+-57.7 ps at the tag's ``iss_addr[23]`` and -18.3 ps at worst at the banks'
+command pins at SS, where flat timing of the same layout reads -41.6 ps at the
+tag's register behind that pin and -12.9 ps at worst at the banks' input
+registers (probe-13). With the tables alone, before the raise, they read
+-40.6 ps and +2.7 ps; top-12c's own sign-off, through the views it was built
+on, read +5.2 ps at worst at the banks' command pins.
 
 Checking the budgets
 --------------------

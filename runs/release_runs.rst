@@ -268,3 +268,84 @@ figures. Scan shift passes on both partitions (bank 8 chains, 8,580 flops; tag
 6 chains, 3,721 flops). Run side by side, the two scan-shift runs failed,
 because they share one work folder; ``make signoff`` runs them one after the
 other.
+
+release-4
+---------
+
+release-4 ran ``make -j2 signoff THREADS=5`` in a fresh clone of commit
+``a6f55e6``, whose ``build`` was a link to an empty folder. Before the top's
+first stage began, the clone was moved to commit ``2406b5d``, which differs
+from ``a6f55e6`` only in ``flow/scripts/cts_top.tcl`` and
+``flow/settings/brant_l2s.tcl`` (the thirteenth pass's tie cells for constant
+partition inputs and the early derate of the tree stage's hold repair). No
+partition stage reads either file, so the partitions' stamps are those of a
+clone of ``2406b5d``, and the top was built on that commit's scripts alone.
+A first start on commit ``c0cec61`` was stopped after a few minutes, when its
+views were found to move every clock-to-output arc (runs/thirteenth_pass.rst).
+Trial builds of the thirteenth pass shared the machine throughout, so the
+durations below are longer than the run alone would take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis to views
+     - Sign-off
+     - Verdict
+   * - ``l2s_tag``
+     - 40 minutes
+     - 12 minutes
+     - ``SIGNOFF PASS``, 28 passed; setup +3.3 ps, hold +4.4 ps at FF, static drop 0.85%
+   * - ``l2s_bank``
+     - 64 minutes
+     - 16 minutes
+     - ``SIGNOFF PASS``, 28 passed; setup +0.6 ps, hold +2.1 ps at FF, port skew 30.1 ps, static drop 0.52%; global route overflow 169
+   * - ``brant_l2s``
+     - 2 hours 27 minutes from the bank's views (28 minutes to the global route, 112 minutes of detailed route at five threads)
+     - about 60 minutes
+     - ``SIGNOFF FAIL``, 26 passed; slack, clocks and electrical failed (below)
+
+Both partitions came out figure for figure as their trial builds: the bank's
+setup, hold, port skew, clock slew and drop as bank-signoff-16 on bank-11, and
+the tag's as tag-signoff-20 on tag-eco-10d, although the tag's trial was an ECO
+build. So main's scripts rebuild both signed-off partitions from an empty
+folder.
+
+The top's global route had no overflow (setup -48.6 ps at SS, hold +4.0 ps at
+FF on its estimates, no pin over a limit) and its detailed route ended with no
+violation after 22 iterations. After its ECO (439 and 5 swaps to faster
+flavours, 2 to slower) the flow's own timing read setup -2.9 ps at SS on one
+register path, hold +3.2 ps at FF, and 18 pins over the kit's slew limit at FF.
+The sign-off:
+
+.. code-block:: text
+
+    FAIL  slack        29 of 30 items passed
+            fail setup/func/SS: -0.002891 ns (at least 0), _52862_/QN to _41958_/D; 1 of 32496 endpoints miss
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/FF: 18 pins over; worst place15322/A 0.3314 ns (at most 0.32), _30329_/B1 0.3311 ns
+    FAIL  clocks       9 of 10 items passed
+            fail port_skew/func/SS/clk: 0.058273 ns (at most 0.04715), _53400_/CLK at 0.5525, mean 0.6107;
+                 295 of 1221 port registers over
+    PASS  drc (342 of 1,710 windows), lvs, routing, grid, ir (1.69%), levels, goals, record (23 of 23) and the rest
+
+The slew pins are the loads of one net, ``net15323``: a ``BUFx6f_ASAP7_75t_SL``
+drives 44 loads, 42 of them the ``B1`` select inputs of ``OA22x2`` cells
+spread over some 40 by 20 um, through 27.8 fF of wire (not traced further).
+``_53400_`` is ``req_data[176]``'s input register; top-signoff-13b read the
+same port skew on the same register (59.6 ps), where top-signoff-12c read
+44.3 ps, so it comes from the thirteenth pass's scripts, not from one build.
+The tree stage's group target rose from 641.2 ps (top-12c) to 649.8 ps
+(top-13a); the cause is not yet traced.
+
+Our own checks then ran: scan shift passed through every chain of the three
+levels, the layout targets and the reset simulation passed, and flat timing
+(flat-r4) failed on setup alone:
+
+.. code-block:: text
+
+    SS func:  setup -3.0 ps (TNS -8.9, 6 violating), hold 6.0 ps    FAIL
+    SS shift, TT func, TT shift, FF func (hold +2.1 ps), FF shift   PASS
+
+``make`` ended with status 2 after 4 hours 36 minutes, from the sign-off of the
+top and flat timing.

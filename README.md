@@ -8,9 +8,41 @@ placements of one bank partition `l2s_bank`, and 57 memory macros. Requests
 enter on the west edge, responses leave on the east edge and the memory link is
 on the north edge.
 
-![The routed slice as drawn in its GDS (top-12a, a trial build of the twelfth pass; top-12b differs only in the M6 and M7 ladders over the banks)](runs/twelfth_pass_top_layout.png)
+![The routed slice as drawn in its top-level GDS (release-4's top, made by flow/scripts/layout_png.py)](runs/thirteenth_pass_release4_top_layout.png)
 
 ## Status
+
+The latest release run is release-4 (runs/release_runs.rst): `make -j2
+signoff THREADS=5` from an empty `build/`, in a clone of commit `a6f55e6` that
+was moved to `2406b5d` before the top's first stage (the two differ only in
+the top's tree stage and its settings, which no partition stage reads). It is
+the first release run in which both partitions sign off:
+
+| Level | release-4's verdict | Open in release-4 |
+|---|---|---|
+| `l2s_tag` | `SIGNOFF PASS`, 28 passed | none |
+| `l2s_bank` | `SIGNOFF PASS`, 28 passed | none (its global route still overflows by 169, which the command does not check) |
+| `brant_l2s` | `SIGNOFF FAIL`, 26 passed (DRC, LVS, routing, static drop 1.69%, levels and record among them) | slack: setup -2.9 ps at SS on one endpoint (`_52862_` to `_41958_`); slew limit: 18 pins at FF, worst 331.4 ps, the loads of one 44-load select net; port-register skew 58.3 ps against 47.15 ps (295 of 1,221 port registers over) |
+
+Our own checks in release-4: scan shift passes through every chain of every
+level, the reset simulation and the layout targets pass, and flat timing of
+the slice fails on setup alone: -3.0 ps at SS `func` on 6 endpoints, with
+hold met at every corner (+2.1 ps at FF) and every driver annotated (flat-12c
+read -41.6 ps and -3.9 ps).
+
+The thirteenth pass (runs/thirteenth_pass.rst) found why flat timing read
+worse than the top's own timing and wrote the partitions' views again:
+each input's setup and hold check is now a table on the pin's transition, raised
+by the partition's own derates, which `write_timing_model` sets aside, and
+every input carries a `max_transition` of 160 ps. The top gives each constant
+partition input a tie cell of its own, closes its outputs 15 ps inside their
+budgets in the flow, aims the partitions' registers 45 ps after its own, and
+repairs hold at its tree stage with an early derate of 0.89 on the partitions'
+arcs. On top-13b, a trial build of those scripts on bank-11's and
+tag-eco-10d's views, flat timing went from setup -41.6 ps and hold -3.9 ps
+(flat-12c) to setup -2.1 ps at SS on 7 endpoints and hold -1.3 ps at FF on one
+(flat-13b); its sign-off (top-signoff-13b) read setup, hold and the slew limit
+clean and failed on the port-register skew (59.6 ps) and one route marker.
 
 Release 1.0 is declared on commit `9f0842d`, the commit of release-2: `make
 -j2 signoff THREADS=7` in a clean clone with an empty `build/`, which rebuilt
@@ -162,20 +194,24 @@ The RTL is frozen (see the specification's *RTL freeze*), with two changes
 since: S2 registers its choice a cycle ahead (runs/seventh_pass_top.rst), and
 each link has a link-up register of its own (runs/ninth_pass.rst).
 
-Closed: every level's sign-off on trial builds of committed scripts, not yet
-a release run: the tag (tag-signoff-20 on tag-eco-10d, which main's scripts
-rebuild as tag-11), the bank (bank-signoff-16 on bank-11) and the top
-(top-signoff-12c on top-12c, built on those two; top-signoff-12b2 on top-12b
-before it); the bench, coverage, mutants and gate-level simulation at every
-level; equivalence and crossings at every level; scan shift through every
-chain of every level, the reset simulation and the layout targets
-(layout-targets-12b, scan-12b, scan-12c).
+Closed: both partitions' sign-off from an empty `build/` in release-4 (the
+tag and the bank, each `SIGNOFF PASS` with 28 checks passed, figure for figure
+as tag-signoff-20 and bank-signoff-16 on their trial builds); the top's
+sign-off on a trial build of the twelfth pass's scripts and views
+(top-signoff-12c on top-12c); the bench, coverage, mutants and gate-level
+simulation at every level; equivalence and crossings at every level; scan
+shift through every chain of every level, the reset simulation and the layout
+targets (layout-targets-12b, scan-12b, scan-12c).
 
-Open, each with its figure below and its row in `signoff/pending`: flat timing
-of the slice (flat-12c). Not yet shown: a release run, in which `make
-signoff` rebuilds every level from an empty `build/` on these scripts; the
-three verdicts come from three trial builds. The bank's global-route overflow
-(169 in bank-11) has no row, because the sign-off command does not check it.
+Open: the top on the thirteenth pass's views and scripts. In release-4 it
+misses setup by 2.9 ps on one endpoint, the slew limit on the 18 loads of one
+select net, and the port-register skew (58.3 ps against 47.15 ps); top-13b
+passed the first two and missed the skew (59.6 ps) and kept one route marker.
+Flat timing of the slice, with its row in `signoff/pending` (flat-r4: setup
+-3.0 ps at SS on 6 endpoints; flat-13b: -2.1 ps, and hold -1.3 ps at FF). The bank's global-route overflow (169) has
+no row, because the sign-off command does not check it. Neither the top's
+misses in release-4 nor top-13b's have a pending row: they are new with this
+pass's scripts and not yet taken to their causes.
 
 ## Targets and results
 
@@ -189,8 +225,8 @@ three verdicts come from three trial builds. The bank's global-route overflow
 | Coverage | 90% of lines and branches | 99.72% lines, 99.19% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | release-2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 26 of 30, 18 of 20 | release-2 |
 | Gate-level simulation | passes | 24 of 24 at every level, on each level's synthesized and final netlists | release-2; tag-signoff-14 |
-| Setup at every corner and mode | no negative slack | tag passes (+3.3 ps); bank passes (+0.6 ps); top passes (+5.2 ps at SS `func`, `_41515_` to `u_bank3/cmd_data[13]`; top-signoff-11d: -24.6 ps) | tag-signoff-20; bank-signoff-16; top-signoff-12c (top-signoff-12b2: +5.3 ps) |
-| Hold at every corner and mode | no negative slack | tag passes (+4.4 ps at FF); bank passes (+2.1 ps); top passes (+4.2 ps at FF) | tag-signoff-20; bank-signoff-16; top-signoff-12c (top-signoff-12b2: +4.0 ps) |
+| Setup at every corner and mode | no negative slack | tag passes (+3.3 ps); bank passes (+0.6 ps); top fails by -2.9 ps at SS on one endpoint in release-4 and passes on top-13b; top-12c passed (+5.2 ps) on the earlier views | release-4 (tag and bank as tag-signoff-20 and bank-signoff-16); top-signoff-13b; top-signoff-12c |
+| Hold at every corner and mode | no negative slack | tag passes (+4.4 ps at FF); bank passes (+2.1 ps); top passes in release-4 | release-4; top-signoff-12c (+4.2 ps at FF) |
 | Clock slew | at most 60 ps (sign-off) | bank 32.2 ps; tag 53.5 ps; top 32.8 ps | bank-signoff-16; tag-signoff-20; top-signoff-12c |
 | DRC, LVS | clean | tag clean; bank clean with no router marker (48 of 240 windows); top clean with no router marker (342 of 1,710 windows) | tag-signoff-20; bank-signoff-16; top-signoff-12c and -12b2 |
 | Static drop | 1% in each partition, 2% at the top | bank 0.52%; tag 0.85%; top 1.69% (VDD) and 1.56% (VSS), both at the banks' nodes (top-signoff-11d: 2.79% and 2.54%) | bank-signoff-16; tag-signoff-20; top-signoff-12c and -12b2 |
@@ -202,9 +238,9 @@ three verdicts come from three trial builds. The bank's global-route overflow
 | Die area (the limits' goal) | bank at most 23,100 um2, tag 8,250, slice 169,000 | bank 193.43 x 119.34 um (23,084 um2), tag 69.98 x 117.45 um (8,220), slice 567.97 x 295.92 um (168,074), all pass | release-2 |
 | Outline | about 2:1 | 568.0 x 295.9 um (1.92:1) | layout-targets-6 (release-2) |
 | Plain channels | at most 12 um | 5.95 to 6.05 um | layout-targets-6 (release-2) |
-| Bank global route | no overflow | 169 (bank-pass10: 203, release-2: 559) | bank-11 |
-| Top global route | no overflow | none; setup -51.3 ps at SS read with both corners in one session | top-12a |
-| Flat timing of the slice | no negative slack | setup -41.6 ps at SS `func` (47 endpoints); hold -3.9 ps at FF (3 endpoints); SS `shift` and TT pass; every driver annotated (flat-12b on top-12b: -49.7 ps and -2.1 ps; flat-11d: -32.1 ps and -15.3 ps) | flat-12c (top-12c) |
+| Bank global route | no overflow | 169 (bank-pass10: 203, release-2: 559) | release-4 (bank-11 the same) |
+| Top global route | no overflow | none; setup -48.6 ps at SS on its estimates | release-4 (top-13b: none, -58.4 ps) |
+| Flat timing of the slice | no negative slack | setup -3.0 ps at SS `func` (6 endpoints); hold met at every corner (+2.1 ps at FF); every driver annotated (flat-13b on top-13b: -2.1 ps and -1.3 ps; flat-12c: -41.6 ps and -3.9 ps) | flat-r4 (release-4) |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
 project's synthesis script; the final counts include repair and hold buffers,
