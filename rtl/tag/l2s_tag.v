@@ -191,7 +191,7 @@ module l2s_tag (
 
     // write-back table
     wire        writeback_match;
-    wire [3:0]  writeback_entry;
+    wire [11:0] writeback_entries;
     wire        evict_room;
     wire [15:0] evict_entries;
     wire [3:0]  bank_free;
@@ -302,7 +302,7 @@ module l2s_tag (
     reg [3:0]  compare_step_dirty;
     reg [31:0] compare_step_stamps;
     reg        compare_writeback_match;
-    reg [3:0]  compare_writeback_entry;
+    reg [11:0] compare_writeback_entries;
     reg        compare_previous_set;
 
     wire rewind = decide_rewind;
@@ -671,7 +671,7 @@ module l2s_tag (
         compare_step_dirty <= step_dirty;
         compare_step_stamps <= step_stamps;
         compare_writeback_match <= writeback_match;
-        compare_writeback_entry <= writeback_entry;
+        compare_writeback_entries <= writeback_entries;
         compare_previous_set <= write_set == lookup_set;
     end
 
@@ -887,7 +887,6 @@ module l2s_tag (
                                 if (compare_writeback_match) begin
                                     decide_rewind = 1'b1;
                                     decide_cause = CAUSE_WRITEBACK;
-                                    decide_argument = compare_writeback_entry;
                                 end else if (~free_valid) begin
                                     decide_rewind = 1'b1;
                                     decide_cause = CAUSE_MSHR;
@@ -1092,7 +1091,7 @@ module l2s_tag (
         .sent_entry    (wb_sent_entry),
         .look_address  (lookup_address),
         .look_match    (writeback_match),
-        .look_entry    (writeback_entry),
+        .look_entries  (writeback_entries),
         .evict_mask    (allocate_mask),
         .evict_room    (evict_room),
         .evict_entries (evict_entries),
@@ -1186,6 +1185,7 @@ module l2s_tag (
     reg       stall_q;
     reg [3:0] cause_q;
     reg [3:0] argument_q;
+    reg [11:0] writebacks_q;   // write-back entries that a write-back stall waits on
     reg       cause_clear;
     always @* begin
         case (cause_q)
@@ -1193,7 +1193,7 @@ module l2s_tag (
             CAUSE_ANY_FILL:  cause_clear = do_fill;
             CAUSE_MSHR:      cause_clear = free_valid;
             CAUSE_BUFFER:    cause_clear = ~(&buffer_busy[4*argument_q[1:0] +: 4]);
-            CAUSE_WRITEBACK: cause_clear = ~writeback_valid[argument_q];
+            CAUSE_WRITEBACK: cause_clear = ~|(writebacks_q & writeback_valid);
             CAUSE_ROOM:      cause_clear = &(bank_free | ~argument_q);
             CAUSE_EPOCH:     cause_clear = ~wrap;
             CAUSE_RELEASE:   cause_clear = ~(store_waiting | wrap | queue_full);
@@ -1212,6 +1212,13 @@ module l2s_tag (
         if (decide_rewind) begin
             cause_q <= decide_cause;
             argument_q <= decide_argument;
+        end
+        // An entry that leaves is dropped from the mask, so an entry taken again at once by another
+        // sector's write-back does not hold the stall.
+        if (decide_rewind) begin
+            writebacks_q <= compare_writeback_entries & ~writeback_sent;
+        end else begin
+            writebacks_q <= writebacks_q & ~writeback_sent;
         end
     end
 

@@ -11,7 +11,7 @@ module l2s_tag_wbtable (
     // lookup in the compare stage
     input  [34:0]  look_address,
     output         look_match,
-    output [3:0]   look_entry,
+    output [11:0]  look_entries,
 
     // entries for an eviction, one for each bank in evict_mask
     input  [3:0]   evict_mask,
@@ -95,23 +95,17 @@ module l2s_tag_wbtable (
         end
     endgenerate
 
-    // Lookup
-    reg       match;
-    reg [3:0] match_entry;
-    always @* begin : p_match
-        integer entry;
+    // Lookup. A sector can hold two write-backs at once (written back, stored again and written back
+    // again before the first has left), so the lookup gives the mask of every matching entry.
+    wire [11:0] match_entries;
 
-        match = 1'b0;
-        match_entry = 4'd0;
-        for (entry = 0; entry < 12; entry = entry + 1) begin
-            if (valid_q[entry] & (addresses[35*entry +: 35] == look_address)) begin
-                match = 1'b1;
-                match_entry = match_entry | entry[3:0];
-            end
+    generate
+        for (index = 0; index < 12; index = index + 1) begin : g_match
+            assign match_entries[index] = valid_q[index] & (addresses[35*index +: 35] == look_address);
         end
-    end
+    endgenerate
 
-    assign look_match = match;
-    assign look_entry = match_entry;
+    assign look_match = |match_entries;
+    assign look_entries = match_entries;
 
 endmodule

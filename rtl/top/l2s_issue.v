@@ -33,7 +33,8 @@ module l2s_issue (
     input  [3:0]  cmd_slot_free
 );
 
-    reg [5:0] rsp_credits;
+    // Up to 255 credits held; the interface's credit table gives this maximum.
+    reg [7:0] rsp_credits;
     reg [3:0] bank_slots [0:3];
     reg [3:0] claim_wait;
     reg [2:0] fill_history;
@@ -41,7 +42,7 @@ module l2s_issue (
 
     // Room for one more operation
     wire slots_free = (bank_slots[0] != 4'd0) & (bank_slots[1] != 4'd0) & (bank_slots[2] != 4'd0) & (bank_slots[3] != 4'd0);
-    wire credit_free = rsp_credits != 6'd0;
+    wire credit_free = rsp_credits != 8'd0;
 
     // Priority
     // An ingress request without a credit steps aside, so a normal claim
@@ -85,12 +86,12 @@ module l2s_issue (
     // The returns are added before the issue decision is known, and the
     // issue only picks between the two sums, to keep the counters off the
     // end of the priority logic.
-    wire [5:0] credits_kept = rsp_credits + {5'd0, rsp_credit} + {5'd0, credit_return};
-    wire [5:0] credits_taken = credits_kept - 6'd1;
+    wire [7:0] credits_kept = rsp_credits + {7'd0, rsp_credit} + {7'd0, credit_return};
+    wire [7:0] credits_taken = credits_kept - 8'd1;
 
     always @(posedge clk) begin
         if (!rst_n || !link_up) begin
-            rsp_credits <= 6'd0;
+            rsp_credits <= 8'd0;
         end else begin
             rsp_credits <= reserve ? credits_taken : credits_kept;
         end

@@ -73,7 +73,7 @@ module l2s_mem_port (
 
     // Memory credits
     reg       credit_pulse;
-    reg [5:0] credits;
+    reg [7:0] credits;    // up to 255, the interface's maximum
     wire      send;
 
     always @(posedge clk) begin
@@ -86,9 +86,9 @@ module l2s_mem_port (
 
     always @(posedge clk) begin
         if (!rst_n || !link_up) begin
-            credits <= 6'd0;
+            credits <= 8'd0;
         end else begin
-            credits <= credits + {5'd0, credit_pulse} - {5'd0, send};
+            credits <= credits + {7'd0, credit_pulse} - {7'd0, send};
         end
     end
 
@@ -319,7 +319,7 @@ module l2s_mem_port (
     wire read_waiting = read_count != 5'd0;
     wire choose_read = read_waiting & (~stage_valid | ~last_read);
 
-    assign send = link_up & (credits != 6'd0) & (read_waiting | stage_valid);
+    assign send = link_up & (credits != 8'd0) & (read_waiting | stage_valid);
     assign send_read = send & choose_read;
     assign send_wb = send & ~choose_read;
 
