@@ -31,7 +31,8 @@ cycle.
 
 The code is a Hsiao (72,64) SEC-DED code. Data bit *j* of a word has column
 *j* of the check matrix, where columns 0 to 55 are the 56 patterns of weight
-three in increasing order ({0,1,2}, {0,1,3} and so on) and column 56 + *i* is
+three in lexicographic order of their bit positions ({0,1,2}, {0,1,3},
+{0,1,4} and so on) and column 56 + *i* is
 the complement of {*i*, *i* + 1, *i* + 3} taken modulo 8. Check bit *b* is
 the even parity of the data bits whose column has bit *b* set, so every check
 bit covers 26 data bits. On a read we recompute the check bits and XOR them
@@ -263,9 +264,8 @@ Limits
 ------
 
 A response credit comes back from S2 about four cycles after the response
-leaves the bank, and S2 grants two, so a stream of responses from a single
-bank runs at about one every two cycles. Streams spread over the banks are
-not affected.
+leaves the bank, and S2 grants four, so a stream of responses from a single
+bank runs at one a cycle.
 
 With a queue depth of 4 a stream of reads to one bank runs at about four
 commands in seven cycles, because the slot loop through the top is about

@@ -305,9 +305,7 @@ Later changes
      - a one-bank mixed stream in ``+test=review``, measured and printed
        without a bar
      - open: 1,247 cycles with a quarter stores and 1,382 with half, longest
-       load 29 cycles from acceptance to response (bench-6, one seed; bench-4
-       gave 1,256, 1,394 and 30 before the review run gained its first
-       phases)
+       load 29 cycles from acceptance to response (bench-9, one seed)
    * - 27
      - With the same seed, one bench run (a burst of loads queued behind
        read-modify-writes, since withdrawn) took 4,892 cycles on the RTL and
@@ -349,3 +347,32 @@ Later changes
        bench-6, with the same single surviving mutant. ``rsp_link_up``
        meets its budget at every corner in top-signoff-9a, whose worst
        output is ``rsp_id[10]`` at -1.1 ps
+   * - 29
+     - A sector written back, stored again and written back again while
+       memory holds its credits has two write-back table entries (6 and 8 in
+       bank 2). A load of it after an acquire misses, and its stall waited on
+       entry 14, the OR of the two numbers, which is outside the table. In
+       bank 2 the load and everything behind it hung. Banks 0, 1 and 3 waited
+       on a wrong entry and replayed.
+     - high
+     - The table's lookup gives a mask of the matching entries, and the
+       stall waits until none of them is valid.
+     - ``+test=review`` (the case in each bank, with the load's data and
+       a bound on its latency)
+     - passed (bench-9): the load returns the newer data 129 to 201 cycles
+       after memory's credits flow again, in every bank. On the RTL before
+       the fix the run fails in bank 2 (bench-9u), but only with a simulator
+       seed that reads the out-of-range bit as one, as the sign-off's seed 1
+       does. Banks 0, 1 and 3 passed there, so the case shows the fault
+       through bank 2 alone.
+   * - 30
+     - The response consumer or the memory controller grants 64 credits,
+       which the interface allowed. The 6-bit counts wrapped to zero, and the
+       slice never answered or never sent a memory request again.
+     - high
+     - Both counts are 8 bits wide, and the interface's credit table gives
+       255 as the largest count.
+     - ``+test=review`` (64, 65, 127, 128 and 255 credits on each link, all
+       spent with no credit returned)
+     - passed (bench-9). Before the fix every count failed, each case run
+       alone on a scratch copy of the bench (bench-9u).

@@ -345,8 +345,8 @@ Both hold while the partners grant the credits of *Brant-L2S interface*
 ("Credits and link-up"): 16 response credits for one response a cycle. Two
 streams fall short of one a cycle. Partial stores to one bank run at one
 every two cycles, since each uses its bank twice, and a stream to one bank
-that mixes loads and full-sector stores took 1,256 cycles for 1,000 requests
-with a quarter stores and 1,394 with half (design review row 26, bench-4).
+that mixes loads and full-sector stores took 1,247 cycles for 1,000 requests
+with a quarter stores and 1,382 with half (design review row 26, bench-9).
 Misses add the memory round trip, and a release on a fully dirty slice takes
 4,241 cycles (bench-3, ``+test=drain``, limit 4,300).
 

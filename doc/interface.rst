@@ -296,10 +296,14 @@ or a read of a missing one, is a request error.
      - [31:0] mask XORed into the 32 check bits of the next data write in any
        bank (full store, partial store or fill); cleared when used
 
+Bits outside the fields read as zero, and writes to them are ignored.
+
 Check bit ``8w+b`` is check bit *b* of 64-bit word *w* of the sector. The
 error counters and ``ERR_ADDRESS`` log every load response, partial-store
 acknowledge and write-back whose data had a corrected or uncorrectable word.
-All registers reset to zero, ``ID`` aside.
+A write-back's error is logged when its bank reads the sector, which can be
+long before it leaves on the memory link. All registers reset to zero, ``ID``
+aside.
 
 Credits and link-up
 -------------------
@@ -319,13 +323,18 @@ transfer. A credit pulse in cycle *t* may be spent from cycle *t+1*.
      - 8, one for each ingress entry
    * - ``rsp_credit``
      - response consumer
-     - at least 1; 16 or more sustains one response a cycle
+     - 1 to 255; 16 or more sustains one response a cycle
    * - ``mem_req_credit``
      - memory controller
-     - at least 1; 8 or more sustains one write-back a cycle
+     - 1 to 255; 8 or more sustains one write-back a cycle
    * - ``mem_rsp_credit``
      - slice
      - 4, one for each fill buffer entry
+
+The counts are the credits that a link's receiver may have granted and not yet
+had spent. The slice counts response and memory request credits in 8 bits, so
+the response consumer and the memory controller must not hold more than 255
+with it.
 
 The response credit is spent when the slice admits a request, ten cycles before
 the response can leave, and the consumer returns it when it has taken the
@@ -393,7 +402,9 @@ Release
    Records R = C and increments C. Every dirty sector stamped R or older, and
    every store accepted before the release, is written back before the release
    is acknowledged. Stores accepted after it carry a newer epoch and may stay
-   dirty.
+   dirty. A release orders stores only. A load accepted before the acknowledge
+   may return data that another agent writes after it. A requester that needs
+   an earlier load ordered waits for its response before sending the release.
 
 Acquire
    Records A = C and increments C. After it, a hit on a clean sector stamped A
@@ -451,10 +462,10 @@ Sectors and MSHRs
      - The slice stalls new requests until one frees, then replays.
      - ``random`` (list full in seeds 1 and 3), ``review``, ``workload``
    * - Miss to a sector whose write-back has not left yet
-     - The slice stalls until that write-back has left on the memory link, so
-       the read returns the written data. The memory controller must keep
-       requests to one address in order.
-     - ``random``
+     - The slice stalls until every write-back of that sector has left on the
+       memory link, so the read returns the newest written data. The memory
+       controller must keep requests to one address in order.
+     - ``random``, ``review``
    * - Partial stores, loads and write-back reads to one sector back to back
      - Each sees the data of every store accepted before it.
      - ``review``
@@ -524,6 +535,10 @@ Epochs
      - The slice stalls the release, and the requests behind it, until no
        MSHR holds a waiting store.
      - ``review``, ``epoch``
+   * - Release while four releases are unacknowledged
+     - The slice stalls it, and the requests behind it, until the oldest is
+       acknowledged.
+     - no test of its own
    * - Release, evictions not yet sent
      - The release is acknowledged only after every write-back queued before
        its lap ended has left on the memory link.

@@ -208,7 +208,8 @@ data and byte enables in its bank's store buffer. When the fill arrives it
 enters the pipeline, the bank merges the buffered stores into it in list order
 and writes the sector, and the list steps then answer the waiting requests,
 loads from the fill register. A request is rewound only when the list, the
-store buffer or the MSHRs are full, or in the cases below.
+store buffer or the MSHRs are full, when four releases are unacknowledged, or
+in the cases below.
 
 Victim selection uses pseudo-LRU and skips ways with a fill in flight. A line
 miss in a set whose eight ways all have fills in flight is rewound until one
@@ -273,7 +274,9 @@ back before R2 is acknowledged.
 A release is acknowledged after its lap and after all write-backs queued
 before its lap ended have left on the memory link. A release is stalled while
 any MSHR holds a waiting store, since that store's data is not in a bank yet
-and the walker cannot see it.
+and the walker cannot see it. A release while four releases are
+unacknowledged is stalled, and the requests behind it, until the oldest is
+acknowledged.
 
 Acquires
 ~~~~~~~~
@@ -470,9 +473,9 @@ counted from their RTL before synthesis, and the tag's are estimated.
      - First estimate
    * - Top
      - Ingress capture and 8 entries (9 x 345), write-back buffer
-       (12 x 292), S2 skids (4 banks x 2 x 272), fill buffer (4 x 262), S1,
+       (12 x 292), S2 skids (4 banks x 4 x 272), fill buffer (4 x 262), S1,
        miss queue, link registers
-     - 12,700, or 14,900 with four-entry skids
+     - 14,900
      - 28,000 to 32,000
      - 13,000
    * - Tag partition
@@ -490,7 +493,7 @@ counted from their RTL before synthesis, and the tag's are estimated.
 
 The bank agrees with its first estimate and the tag should come in below
 it. The top is more than twice its estimate, because the write-back
-buffer and the S2 skids alone hold 5,700 to 7,900 flops. The planned sizes
+buffer and the S2 skids alone hold about 7,900 flops. The planned sizes
 that synthesis is held to are 42,000 cells for the bank, 40,000 for the tag
 and 26,000 for the top, and the top's estimate is above its figure. First
 synthesis replaces all of these estimates, and the floorplan's regions are
@@ -541,11 +544,9 @@ A bank spends one of its S2 credits when it loads its output register for
 cycle 9. S2 holds the response in cycle 10 and passes it on at the end of that
 cycle. Its ``out_credit`` pulse is registered in cycle 11 and again on the bank
 side in cycle 12, where the bank can spend it for an output in cycle 13. A
-credit thus comes back 4 cycles after it was spent, and S2 needs 4 entries for
-each bank to return one hit a cycle from one bank. With the two entries that
-*Partition interfaces* gives, a stream of hits to one bank runs at one
-response every two cycles, which is below the rate promised in *Brant-L2S
-integration notes*.
+credit thus comes back 4 cycles after it was spent, so S2 keeps 4 entries for
+each bank, as *Partition interfaces* gives, and a stream of hits to one bank
+runs at one response a cycle.
 
 Write-back table
 ~~~~~~~~~~~~~~~~
@@ -677,3 +678,11 @@ cycle early from the next skid and queue counts and register it one-hot,
 because the top's global route missed setup by 142.6 to 215.9 ps on the paths
 from S2's round robin through the select tree to the response registers (the
 runs' seventh pass record, top). Latency and throughput are unchanged.
+
+Commit ``3ba5a52`` changes the tag and the top, because the testbench hung on
+two legal inputs (the runs' fourteenth pass record). A miss behind two
+write-backs of one sector waited on an entry number formed by ORing both
+entries' numbers, so the write-back table's lookup now gives a mask of the
+matching entries and the stall waits until none of them is valid. The response
+and memory request credit counts wrapped at 64 credits, so both are 8 bits
+wide.

@@ -176,7 +176,7 @@ own operations are never dropped.
    * - store buffer of the bank full
      - an entry of that bank is free
    * - sector address in the write-back table
-     - that entry has been sent
+     - every entry that matched has been sent
    * - no write-back entries for the victim
      - each bank of the victim's dirty sectors has a free entry
    * - epoch at the floor
@@ -270,6 +270,11 @@ free again in the same cycle. Entries ``3b`` to ``3b + 2`` belong to bank *b*,
 and ``dec_wb_entry[4b+3:4b]`` carries the entry for bank *b*. A write-back
 needs a free entry in its own bank, which keeps the free search to three
 bits. A line miss needs one for every dirty sector of its victim at once.
+
+A sector can hold two write-backs in the table at once, when it is written
+back, stored again and written back again before the first has left. The
+lookup therefore gives a mask of the matching entries, and a miss stalled on
+it waits until each of them has been sent.
 
 Epochs
 ------

@@ -129,7 +129,7 @@ so the priority order between lists and fills is kept.
      - Subtracts
      - While links are down
    * - Response credits
-     - 6
+     - 8
      - ``rsp_credit`` pulse, ``dec_rsp_return`` of an operation that took one
      - each ingress request or urgent claim issued
      - held at zero
@@ -139,7 +139,7 @@ so the priority order between lists and fills is kept.
      - each issue
      - counted
    * - Memory request credits
-     - 6
+     - 8
      - ``mem_req_credit`` pulse
      - each ``mem_req_valid``
      - held at zero

@@ -6,6 +6,7 @@ module tb_brant_l2s;
 
   localparam int REQUEST_CREDITS = 8;
   localparam int FILL_CREDITS    = 4;
+  localparam int CREDITS_MAX     = 255;
 
   // Request states
   localparam int QUEUED  = 0;
@@ -298,6 +299,10 @@ module tb_brant_l2s;
     end
     if (link && drove_mem_credit) begin
       slice_mem_credits++;
+    end
+    if (slice_rsp_credits > CREDITS_MAX || slice_mem_credits > CREDITS_MAX) begin
+      fail($sformatf("bench granted more than %0d credits: %0d response, %0d memory",
+                     CREDITS_MAX, slice_rsp_credits, slice_mem_credits));
     end
 
     // Transfers out of the slice
@@ -2128,7 +2133,258 @@ module tb_brant_l2s;
              stores_percent, span, longest);
   endtask
 
+  // Wait for one request, naming the case if it never comes
+  task automatic wait_answer(int handle, int limit, string what);
+    longint deadline;
+    deadline = cycle + limit;
+    while (requests[handle].state != DONE) begin
+      if (requests[handle].state == DROPPED || cycle > deadline) begin
+        fail($sformatf("%s: no response within %0d cycles to %s", what, limit, describe(handle)));
+      end
+      tick();
+    end
+  endtask
+
+  task automatic wait_writes(longint count, int limit, string what);
+    longint deadline;
+    deadline = cycle + limit;
+    while (writes_total < count) begin
+      if (cycle > deadline) begin
+        fail($sformatf("%s: %0d write-backs after %0d cycles, expected %0d", what, writes_total, limit, count));
+      end
+      tick();
+    end
+  endtask
+
+  // Every request accepted since the marks has exactly one response, and nothing more leaves
+  task automatic check_one_response_each(longint accepted_before, longint responses_before, string what);
+    wait_quiet();
+    check_idle(32);
+    if (accepted_total - accepted_before != responses_total - responses_before) begin
+      fail($sformatf("%s: %0d requests accepted and %0d responses", what,
+                     accepted_total - accepted_before, responses_total - responses_before));
+    end
+  endtask
+
+  // Reset, with the memory controller granting the given count at link-up
+  task automatic restart_with_memory_credits(int count);
+    int usual;
+    wait_quiet();
+    usual = memory_target;
+    memory_target = count;
+    apply_reset(16);
+    wait_link_up();
+    memory_target = usual;
+    tick(16);
+  endtask
+
+  task automatic grant_response_credits(int count);
+    consumer_initial = count;
+    while (consumer_initial > 0) begin
+      tick();
+    end
+    tick(2);
+  endtask
+
+  task automatic grant_memory_credits(int count);
+    memory_initial = count;
+    while (memory_initial > 0) begin
+      tick();
+    end
+    tick(2);
+  endtask
+
+  // The consumer holds its returns while hits to a cached sector spend every response credit,
+  // then forgets them, so the slice holds none
+  task automatic drain_response_credits(bit [39:0] cached);
+    int held;
+    int handle;
+    consumer_withhold = 1;
+    held = slice_rsp_credits;
+    for (int k = 0; k < held; k++) begin
+      handle = load(cached);
+    end
+    wait_quiet();
+    consumer_returns.delete();
+    if (slice_rsp_credits != 0) begin
+      fail($sformatf("slice still holds %0d response credits after spending them all", slice_rsp_credits));
+    end
+  endtask
+
+  // Link-up with one memory credit: D leaves on it, A, B and X fill the bank's three write-back
+  // entries, one more credit sends A, and X written back again takes the entry A freed. A load of
+  // X after an acquire then misses on both of X's entries.
+  task automatic review_miss_behind_two_writebacks(int bank);
+    bit [39:0] d;
+    bit [39:0] a;
+    bit [39:0] b;
+    bit [39:0] x;
+    data_t newer;
+    int releases[2];
+    int handle;
+    int loaded;
+    longint writes_before;
+    longint accepted_before;
+    longint responses_before;
+    longint flowing;
+    string what;
+
+    what = $sformatf("miss behind two write-backs in bank %0d", bank);
+    d = address(26'h600 + 26'(4 * bank), 10, bank);
+    a = address(26'h601 + 26'(4 * bank), 18, bank);
+    b = address(26'h602 + 26'(4 * bank), 26, bank);
+    x = address(26'h603 + 26'(4 * bank), 34, bank);
+
+    restart_with_memory_credits(1);
+    memory_withhold = 1;
+    memory_grants = 0;
+    accepted_before = accepted_total;
+    responses_before = responses_total;
+    writes_before = writes_total;
+
+    store_expected(d, 0);
+    store_expected(a, 1);
+    store_expected(b, 2);
+    store_expected(x, 3);
+    release_walked(releases[0]);
+    if (writes_total != writes_before + 1 || !writes_of.exists(d[39:5])) begin
+      fail($sformatf("%s: %0d write-backs on one credit, expected D alone", what, writes_total - writes_before));
+    end
+
+    memory_grants = 1;
+    wait_writes(writes_before + 2, 200, what);
+    if (!writes_of.exists(a[39:5])) begin
+      fail($sformatf("%s: the second write-back to leave was not A", what));
+    end
+    tick(8);
+
+    newer = random_data();
+    wait_done(store(x, newer));
+    expect_writeback(x, newer, 4);
+    release_walked(releases[1]);
+
+    handle = acquire_epoch();
+    loaded = load(x);
+    tick(300);
+    if (requests[loaded].state == DONE || reads_of.exists(x[39:5]) || writes_total != writes_before + 2) begin
+      fail($sformatf("%s: memory requests left or the load was answered while memory held its credits", what));
+    end
+
+    memory_withhold = 0;
+    flowing = cycle;
+    wait_answer(loaded, latency_max + 100, what);
+    phase($sformatf("bank %0d: load of X answered %0d cycles after it was accepted, %0d after credits flowed",
+                    bank, requests[loaded].response_cycle - requests[loaded].accept_cycle,
+                    requests[loaded].response_cycle - flowing));
+    if (requests[loaded].response != newer) begin
+      fail($sformatf("%s: load of X returned %h, expected the second store %h", what, requests[loaded].response, newer));
+    end
+    foreach (releases[k]) begin
+      wait_answer(releases[k], 200, $sformatf("%s, release %0d", what, k));
+    end
+    check_one_response_each(accepted_before, responses_before, what);
+    if (ordered_writebacks.size() != 0) begin
+      fail($sformatf("%s: %0d expected write-backs never left", what, ordered_writebacks.size()));
+    end
+    if (writes_of[x[39:5]] != 2 || reads_of[x[39:5]] != 1 || model.memory_read(x[39:5]) != newer) begin
+      fail($sformatf("%s: X written back %0d times and read %0d times, memory holds %h", what,
+                     writes_of[x[39:5]], reads_of[x[39:5]], model.memory_read(x[39:5])));
+    end
+    grant_memory_credits(memory_target - 1);
+  endtask
+
+  // After all response credits are spent, the consumer grants count, then takes count responses
+  // without returning any: a hit, a miss and hits
+  task automatic review_response_credits(int count);
+    bit [39:0] hot;
+    bit [39:0] cold;
+    int hit;
+    int miss;
+    int handles[$];
+    longint accepted_before;
+    longint responses_before;
+    string what;
+
+    what = $sformatf("%0d response credits", count);
+    hot = address(26'h620, 100, count % 4);
+    cold = address(26'h621 + 26'(count), 101, (count + 1) % 4);
+    finish_request(store(hot, random_data()));
+    drain_response_credits(hot);
+    accepted_before = accepted_total;
+    responses_before = responses_total;
+    grant_response_credits(count);
+
+    hit = load(hot);
+    wait_answer(hit, 40, {what, ", load that hits"});
+    if (requests[hit].response_cycle - requests[hit].accept_cycle != 11) begin
+      fail($sformatf("%s: hit answered after %0d cycles, expected 11", what,
+                     requests[hit].response_cycle - requests[hit].accept_cycle));
+    end
+    miss = load(cold);
+    wait_answer(miss, latency_max + 100, {what, ", load that misses"});
+    for (int k = 2; k < count; k++) begin
+      handles.push_back(load(hot));
+    end
+    foreach (handles[k]) begin
+      wait_answer(handles[k], count + 100, $sformatf("%s, response %0d of %0d with no credit returned", what, k + 3, count));
+    end
+    check_one_response_each(accepted_before, responses_before, what);
+    if (slice_rsp_credits != 0) begin
+      fail($sformatf("%s: slice holds %0d after %0d responses", what, slice_rsp_credits, count));
+    end
+    phase($sformatf("%s: hit in 11 cycles, miss in %0d, %0d responses with no credit returned", what,
+                    requests[miss].response_cycle - requests[miss].accept_cycle, count));
+
+    consumer_returns.delete();
+    consumer_withhold = 0;
+    grant_response_credits(consumer_target);
+  endtask
+
+  // After all memory credits are spent, memory grants count and returns none: a miss, then a
+  // release that writes back count - 1 sectors
+  task automatic review_memory_credits(int count);
+    bit [39:0] cold;
+    int miss;
+    int handle;
+    longint writes_before;
+    longint accepted_before;
+    longint responses_before;
+    string what;
+
+    what = $sformatf("%0d memory credits", count);
+    cold = address(26'h640 + 26'(count), 102, count % 4);
+    finish_request(release_epoch());
+    hold_memory_credits(26'h740 + 26'(count));
+    memory_returns.delete();
+    accepted_before = accepted_total;
+    responses_before = responses_total;
+    grant_memory_credits(count);
+
+    miss = load(cold);
+    wait_answer(miss, latency_max + 100, {what, ", load that misses"});
+    writes_before = writes_total;
+    for (int k = 0; k < count - 1; k++) begin
+      handle = store(address(26'h840 + 26'(count), (20 + k / 4) % 128, k % 4), random_data());
+    end
+    wait_quiet();
+    handle = release_epoch();
+    wait_answer(handle, 3000, {what, ", release whose write-backs spend the rest"});
+    check_one_response_each(accepted_before, responses_before, what);
+    if (writes_total - writes_before != count - 1 || slice_mem_credits != 0) begin
+      fail($sformatf("%s: %0d write-backs, slice left with %0d credits", what, writes_total - writes_before,
+                     slice_mem_credits));
+    end
+    phase($sformatf("%s: miss in %0d cycles, then a release with %0d write-backs in %0d cycles", what,
+                    requests[miss].response_cycle - requests[miss].accept_cycle, count - 1,
+                    requests[handle].response_cycle - requests[handle].accept_cycle));
+
+    memory_returns.delete();
+    memory_withhold = 0;
+    grant_memory_credits(memory_target);
+  endtask
+
   task automatic test_review();
+    int credit_counts[5] = '{64, 65, 127, 128, 255};
     phase("line miss in a full set keeps the lines used last");
     review_victim_recent();
     phase("back-to-back partial stores, loads and write-back reads");
@@ -2171,6 +2427,15 @@ module tb_brant_l2s;
     phase("one-bank stream of loads and full-sector stores");
     review_mixed_stream(25);
     review_mixed_stream(50);
+    phase("a miss behind two write-backs of one sector");
+    for (int bank = 0; bank < 4; bank++) begin
+      review_miss_behind_two_writebacks(bank);
+    end
+    phase("64 to 255 response and memory credits");
+    foreach (credit_counts[k]) begin
+      review_response_credits(credit_counts[k]);
+      review_memory_credits(credit_counts[k]);
+    end
     final_checks();
   endtask
 

@@ -220,7 +220,7 @@ pass's scripts and not yet taken to their causes.
 | Hit throughput | 1000 requests per 1000 cycles | 1000 | bench-3, `+test=workload` |
 | Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-6, `+test=latency` (bench-3 the same) |
 | Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-3, `+test=drain` |
-| One-bank stream of loads and full-sector stores (design review row 26) | no target of its own; listed as an open review finding | 1,000 requests took 1,247 cycles with a quarter stores and 1,382 with half, longest load 29 cycles; open, no fix yet | bench-6, `+test=review` |
+| One-bank stream of loads and full-sector stores (design review row 26) | no target of its own; listed as an open review finding | 1,000 requests took 1,247 cycles with a quarter stores and 1,382 with half, longest load 29 cycles; open, no fix yet | bench-9, `+test=review` |
 | Bench runs | all pass | 12 runs, all pass (15 of 15 items) at every level | release-2; tag-signoff-14 |
 | Coverage | 90% of lines and branches | 99.72% lines, 99.19% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | release-2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 26 of 30, 18 of 20 | release-2 |
