@@ -61,8 +61,9 @@ set settings(clock_gate_reach)  35.0
 set settings(clock_taps)        {{45 40} {45 110} {45 180} {45 250} {130 150} {210 150} {290 150} {370 150} {450 150}
     {530 150} {565 150}}
 # Input ports' registers are clocked this much (ps) ahead of the rest, within the port skew limit, because an input's
-# hold budget counts from the registers' mean arrival
-set settings(input_register_lead) 30.0
+# hold budget counts from the registers' mean arrival. The routed clock reaches the ingress capture groups some 20 ps
+# earlier than the tree stage's estimates, so 30 ps left them up to 59.6 ps ahead of the mean (top-signoff-13b).
+set settings(input_register_lead) 15.0
 # The partitions' registers are aimed this much (ps) after the top's on the tree stage's estimates, for the feeds to
 # their pins that route faster than estimated (cts_top.tcl). At 30 ps the banks' registers stood 33 to 42 ps before
 # the top's on top-12c's extracted wires (flat timing at SS), which cost the banks' inputs setup and their outputs
