@@ -128,18 +128,15 @@ note "eco: $mended delay cells at endpoints that hold repair left"
 # each steps down within its own
 # A path from a port is read with the reference's offset at SS added (reference_offset): sign-off launches it that
 # much later, and bank-signoff-14 read cmd_inject[28] 3.4 ps short of setup through hold3176, an HB4xp67 that the
-# ECO had seen with setup to spare. Paths are short under setup_margin ps, since sign-off's extraction and choice
-# of reference still differ a little: it read iss_source[1] to a tag register file's read address through
-# hold_end4571 at -0.03 ps, where the final stage read +0.3 ps (tag-signoff-21).
-set setup_margin 2.0
+# ECO had seen with setup to spare.
 proc ease_hold_buffers {{every_flavour 0}} {
-    global block delay_cells setup_margin
+    global block delay_cells
     set offset [reference_offset SS]
     set short {}
     foreach path [find_timing_paths -corner SS -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-            -slack_max [expr {max(0.0, -$offset) + $setup_margin}]] {
+            -slack_max [expr {max(0.0, -$offset)}]] {
         set bias [expr {[[get_property $path startpoint] is_top_level_port] ? $offset : 0.0}]
-        if {[get_property $path slack] + $bias >= $setup_margin} {
+        if {[get_property $path slack] + $bias >= 0.0} {
             continue
         }
         set buffers {}
@@ -161,7 +158,7 @@ proc ease_hold_buffers {{every_flavour 0}} {
                 set cells [lmap cell $delay_cells {string map [list _75t_L _75t_$flavour] $cell}]
             }
             set index [lsearch $cells [[$inst getMaster] getName]]
-            while {$index > 0 && [get_property $end slack_max] + $bias < $setup_margin} {
+            while {$index > 0 && [get_property $end slack_max] + $bias < 0.0} {
                 $inst swapMaster [[ord::get_db] findMaster [lindex $cells [incr index -1]]]
                 if {[get_property [get_pins [$inst getName]/Y] slack_min] < 0.0} {
                     $inst swapMaster [[ord::get_db] findMaster [lindex $cells [incr index]]]
