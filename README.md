@@ -12,6 +12,18 @@ on the north edge.
 
 ## Status
 
+Commit `3ba5a52` changed the tag and the top after two hangs under legal
+traffic (runs/fourteenth_pass.rst): a miss behind two write-backs of one
+sector, and 64 or more response or memory request credits. The testbench
+checks both (bench-9: all 12 runs pass). On that RTL, in the release clone
+rel5, `l2s_bank` signs off (bank-signoff-17: `SIGNOFF PASS`, 28 passed, setup
++0.6 ps, hold +2.1 ps) and `l2s_tag` fails on setup alone by 0.03 ps on one
+endpoint (tag-signoff-21: `SIGNOFF FAIL`, 27 passed), a register file's read
+address behind a hold delay cell that its hold needs. The top of the current RTL has not been signed
+off, and flat timing, the layout targets and the slice's scan shift have not
+been run on it. The figures below are release-4's, of the RTL before
+`3ba5a52`.
+
 The latest release run is release-4 (runs/release_runs.rst): `make -j2
 signoff THREADS=5` from an empty `build/`, in a clone of commit `a6f55e6` that
 was moved to `2406b5d` before the top's first stage (the two differ only in
@@ -221,9 +233,9 @@ pass's scripts and not yet taken to their causes.
 | Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-6, `+test=latency` (bench-3 the same) |
 | Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-3, `+test=drain` |
 | One-bank stream of loads and full-sector stores (design review row 26) | no target of its own; listed as an open review finding | 1,000 requests took 1,247 cycles with a quarter stores and 1,382 with half, longest load 29 cycles; open, no fix yet | bench-9, `+test=review` |
-| Bench runs | all pass | 12 runs, all pass (15 of 15 items) at every level | release-2; tag-signoff-14 |
-| Coverage | 90% of lines and branches | 99.72% lines, 99.19% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | release-2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 26 of 30, 18 of 20 | release-2 |
+| Bench runs | all pass | 12 runs, all pass (15 of 15 items) at every level | bench-9; bank-signoff-17, tag-signoff-21 |
+| Coverage | 90% of lines and branches | 99.72% lines, 99.20% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | bench-9; bank-signoff-17, tag-signoff-21 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 27 of 30, 18 of 20 | bench-9; bank-signoff-17, tag-signoff-21 |
 | Gate-level simulation | passes | 24 of 24 at every level, on each level's synthesized and final netlists | release-2; tag-signoff-14 |
 | Setup at every corner and mode | no negative slack | tag passes (+3.3 ps); bank passes (+0.6 ps); top fails by -2.9 ps at SS on one endpoint in release-4 and passes on top-13b; top-12c passed (+5.2 ps) on the earlier views | release-4 (tag and bank as tag-signoff-20 and bank-signoff-16); top-signoff-13b; top-signoff-12c |
 | Hold at every corner and mode | no negative slack | tag passes (+4.4 ps at FF); bank passes (+2.1 ps); top passes in release-4 | release-4; top-signoff-12c (+4.2 ps at FF) |
