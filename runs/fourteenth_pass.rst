@@ -138,3 +138,42 @@ reverted (``bb91fc3``), and bank-14t, which ran the bank's ECO with it, was
 stopped before its end. The path needs setup from its cells, for example a
 faster flavour on ``_20318_`` (``OR3x1``, 48.1 ps) or ``_20319_``, which the
 partitions' ECO does not try; this is open.
+
+The input registers' lead: top-14a
+----------------------------------
+
+release-4 and top-signoff-13b failed the port-register skew (58.3 and 59.6
+ps against 47.15 ps) on the ingress capture registers, which the tree aims
+``settings(input_register_lead)`` ahead of the other groups. Commit
+``d20e62e`` takes the lead from 30 to 15 ps. top-14a built the top of commit
+``d20e62e`` (the RTL of ``3ba5a52``) on tag-14's and bank-14's views, at five
+threads, through the global route:
+
+.. code-block:: text
+
+    synthesis:     29,539 cells
+    tree stage:    617 registers take input ports' data, in 14 groups; target 660.8 ps
+                   SS: port registers -27.2 to +13.3 ps from the mean (placement estimates)
+    global route:  overflow 0
+                   SS: setup -58.1 (tns -4857.3), hold 21.4     FF: setup 175.6, hold 8.7
+                   SS: 592 port registers -29.7 to +14.0 ps from the mean
+                   hold buffers 8,403, cells 68,363
+
+top-12a, with the lead at 30 ps, read -34.0 to +14.5 ps on its global route,
+7,617 hold buffers, and signed off at 46.3 ps of port skew
+(top-signoff-12b2). So the lead of 15 ps moved the early end by only 4.3 ps
+on the global route, for 786 more hold buffers, and the early end is not set
+by the lead alone. Routed wires have put the ingress registers 12 to 20 ps
+further ahead than the global route did, so top-14a would stand at about 42
+to 50 ps: no clear pass. top-14a was stopped after its global route, since
+its detailed route and sign-off could not end within the session. The cause
+of the release-4 skew is still not traced, and the select net's slew and the
+setup path of release-4 were not looked at again.
+
+Not run
+-------
+
+The top of the current RTL has not been routed or signed off, and flat timing,
+the layout targets and the slice's scan shift have not been run on it.
+ci-run21 ran ``.ci/run`` on commit ``6ca030a`` in a clean clone with an empty
+HOME and passed in 17 min 20 s, with the top's build beside it.
