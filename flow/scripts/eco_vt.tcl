@@ -6,20 +6,28 @@
 # and at SS, each swap kept only where it mends its endpoint and leaves the other check at the swapped cell's output
 # within its margin. The parasitics are read ahead of the constraints, as in sign-off, and paths from the ports are read
 # with the reference's offset from each corner's mean taken off (reference_offset).
+# A partition runs the same swaps after its own ECO (flow.mk, VT_ECO), on that ECO's routed wires: tag-signoff-21
+# read the tag 0.03 ps short of setup at SS on a register file's read address from iss_source[1], through cells of
+# the low flavour with 34 ps of hold at FF. The ECO's sizing on the routed wires had read 3.7 ps of setup there; it
+# reads its constraints ahead of the parasitics, and this step, as sign-off, the other way round (-0.1 ps).
 source flow/scripts/common.tcl
 
-read_db $build/6_route.odb
+# The top starts from its route; a partition from its ECO's database and the parasitics extracted from it in a session
+# of its own (extract.tcl), since extraction drops the router's patches from the database in memory
+set top_level [expr {[llength $settings(partitions)] > 0}]
+set source [expr {$top_level ? "6_route" : "7_eco_sized"}]
+read_db $build/$source.odb
 read_libraries {SS FF}
 set ::clock_tree_built 1
 set_wire_parasitics
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/6_route.spef
+    read_spef -corner $corner $build/$source.spef
 }
 read_constraints func
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set report [new_report $build/reports/7_eco.rpt]
+set report [new_report $build/reports/[expr {$top_level ? "7_eco" : "7_vt"}].rpt]
 # Worst slacks from the paths themselves: after swaps, sta::worst_slack_scene read -1118.3 ps of setup at SS where
 # the worst path read -17.7 ps (top-9a's routed database)
 proc slacks {label} {
@@ -194,8 +202,9 @@ proc mend_slew {margin} {
     return $swaps
 }
 
-set setup_margin $settings(eco_setup_margin)
-set hold_margin  $settings(eco_hold_margin)
+# A level without margins of its own takes the top's (settings of brant_l2s)
+set setup_margin [expr {[info exists settings(eco_setup_margin)] ? $settings(eco_setup_margin) : 5.0}]
+set hold_margin  [expr {[info exists settings(eco_hold_margin)] ? $settings(eco_hold_margin) : 3.0}]
 foreach round {1 2 3} {
     set sharper [mend_slew $hold_margin]
     set faster [mend max SS $setup_margin $hold_margin]
