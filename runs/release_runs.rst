@@ -349,3 +349,60 @@ levels, the layout targets and the reset simulation passed, and flat timing
 
 ``make`` ended with status 2 after 4 hours 36 minutes, from the sign-off of the
 top and flat timing.
+
+release-5
+---------
+
+release-5 ran ``make -j3 signoff THREADS=5`` in the release clone rel5 at
+commit ``fe70852``, three jobs so that the top's layout ran beside the two
+partitions' sign-offs. The clone's ``build`` is the folder in which the
+fourteenth pass built both partitions from an empty folder (bank-14 and
+tag-14, runs/fourteenth_pass.rst). No partition stage's inputs changed between
+``66db153``, where they were built, and ``fe70852``, so ``make`` took both
+layouts as they stood, signed both off again and built the top from its
+synthesis. Trial runs of the fifteenth pass and ci-run22 shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Sign-off
+     - Verdict
+   * - ``l2s_tag``
+     - tag-14, as built in the fourteenth pass
+     - tag-signoff-22, about 36 minutes
+     - ``SIGNOFF OPEN``, 27 passed; slack open under its pending row (setup -0.03 ps at SS on one read address, as tag-signoff-21)
+   * - ``l2s_bank``
+     - bank-14, as built in the fourteenth pass
+     - bank-signoff-18, about 35 minutes
+     - ``SIGNOFF PASS``, 28 passed; setup +0.6 ps, hold +2.1 ps at FF, port skew 30.1 ps, clock slew 32.2 ps, static drop 0.52%, as bank-signoff-17
+   * - ``brant_l2s``
+     - synthesis to global route in 74 minutes; detailed route not finished (below)
+     - not run
+     - none
+
+The top's stages through the global route came out as top-14a's figure for
+figure (29,539 cells after synthesis; at the global route overflow 0, setup
+-58.1 ps at SS with TNS -4,857.3 ps, hold +21.4 ps at SS and +8.7 ps at FF,
+592 port registers -29.7 to +14.0 ps from the mean at SS, 8,403 hold buffers,
+68,363 cells). Its detailed route was far slower than release-4's, which
+ended with no violation after 22 iterations in 112 minutes at five threads:
+
+.. code-block:: text
+
+    pin access                                   19 minutes
+    iteration 0      44,334 violations           55 minutes (4 h 25 min of CPU)
+    iteration 1      15,374 violations           57 minutes (4 h 36 min of CPU)
+    iteration 2      14,301 violations           40 minutes (3 h 11 min of CPU)
+    iteration 3      stopped unfinished at the session's end (11,317 violations at 30%)
+
+Most of iteration 0's violations were end-of-line keep-outs (7,884 on M2 and
+5,487 on M4), shorts (3,077 on M2 and 3,373 on M4) and spacing on M2 to M4.
+The global route's congestion map shows the spine's west half and the ingress
+block beside the west strip as the densest areas. Why this route is so much
+harder than release-4's (67,511 cells, 852 fewer, and a 30 ps input register
+lead where this one has 15) was not traced. The route could not end, and the
+top could not be signed off, before the session's end, so it was stopped there; the top of
+the mended RTL therefore still has no route, sign-off, flat timing, layout
+targets or scan shift.

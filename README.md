@@ -15,16 +15,23 @@ on the north edge.
 Commit `3ba5a52` changed the tag and the top after two hangs under legal
 traffic (runs/fourteenth_pass.rst): a miss behind two write-backs of one
 sector, and 64 or more response or memory request credits. The testbench
-checks both (bench-9: all 12 runs pass). On that RTL, in the release clone
-rel5, `l2s_bank` signs off (bank-signoff-17: `SIGNOFF PASS`, 28 passed, setup
-+0.6 ps, hold +2.1 ps) and `l2s_tag` fails on setup alone by 0.03 ps on one
-endpoint (tag-signoff-21: `SIGNOFF FAIL`, 27 passed), a register file's read
-address behind a hold delay cell that its hold needs. The top of the current RTL has not been signed
-off, and flat timing, the layout targets and the slice's scan shift have not
-been run on it. The figures below are release-4's, of the RTL before
-`3ba5a52`.
+checks both (bench-9: all 12 runs pass). Commit `42cc5ae` ends the tag's ECO
+stage with the top's threshold swaps on the tag's own routed wires
+(runs/fifteenth_pass.rst). On that RTL and those scripts:
 
-The latest release run is release-4 (runs/release_runs.rst): `make -j2
+| Level | Verdict | Run |
+|---|---|---|
+| `l2s_tag` | `SIGNOFF PASS`, 28 passed; setup +7.1 ps, hold +2.9 ps at FF, port skew 18.3 ps, static drop 0.85% | tag-15 and tag-signoff-24 (the swaps on tag-14's ECO database); tag-16 (`make` from an empty folder at `42cc5ae`) gives the same DEF, netlist, LEF and views, and a GDS that differs only in its date records; its sign-off tag-signoff-25 passes with the same figures |
+| `l2s_bank` | `SIGNOFF PASS`, 28 passed; setup +0.6 ps, hold +2.1 ps at FF, port skew 30.1 ps, static drop 0.52% | bank-signoff-18 in release-5 (bank-14, the same layout as bank-signoff-17's) |
+| `brant_l2s` | not signed off: its detailed route had not ended when it was stopped (44,334 violations after the first iteration, 15,374 after the second and 14,301 after the third, 40 to 57 minutes each); through the global route overflow 0 and setup -58.1 ps at SS before the ECO | release-5 (rel5 at `fe70852`, on tag-14's and bank-14's views) |
+
+So the top of the current RTL has no route, sign-off or flat timing, and the
+layout targets and the slice's scan shift have not been run on it. Its
+pending rows carry release-4's figures. The figures below are release-4's, of
+the RTL before `3ba5a52`, unless a row names a later run.
+
+The latest complete release run is release-4 (runs/release_runs.rst; release-5,
+above, did not finish its top): `make -j2
 signoff THREADS=5` from an empty `build/`, in a clone of commit `a6f55e6` that
 was moved to `2406b5d` before the top's first stage (the two differ only in
 the top's tree stage and its settings, which no partition stage reads). It is
@@ -233,17 +240,17 @@ pass's scripts and not yet taken to their causes.
 | Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-6, `+test=latency` (bench-3 the same) |
 | Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-3, `+test=drain` |
 | One-bank stream of loads and full-sector stores (design review row 26) | no target of its own; listed as an open review finding | 1,000 requests took 1,247 cycles with a quarter stores and 1,382 with half, longest load 29 cycles; open, no fix yet | bench-9, `+test=review` |
-| Bench runs | all pass | 12 runs, all pass (15 of 15 items) at every level | bench-9; bank-signoff-17, tag-signoff-21 |
-| Coverage | 90% of lines and branches | 99.72% lines, 99.20% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | bench-9; bank-signoff-17, tag-signoff-21 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 27 of 30, 18 of 20 | bench-9; bank-signoff-17, tag-signoff-21 |
+| Bench runs | all pass | 12 runs, all pass (15 of 15 items) at every level | bench-9; bank-signoff-18, tag-signoff-24 |
+| Coverage | 90% of lines and branches | 99.72% lines, 99.20% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | bench-9; bank-signoff-18, tag-signoff-24 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 27 of 30, 18 of 20 | bench-9; bank-signoff-18, tag-signoff-24 |
 | Gate-level simulation | passes | 24 of 24 at every level, on each level's synthesized and final netlists | release-2; tag-signoff-14 |
-| Setup at every corner and mode | no negative slack | tag passes (+3.3 ps); bank passes (+0.6 ps); top fails by -2.9 ps at SS on one endpoint in release-4 and passes on top-13b; top-12c passed (+5.2 ps) on the earlier views | release-4 (tag and bank as tag-signoff-20 and bank-signoff-16); top-signoff-13b; top-signoff-12c |
-| Hold at every corner and mode | no negative slack | tag passes (+4.4 ps at FF); bank passes (+2.1 ps); top passes in release-4 | release-4; top-signoff-12c (+4.2 ps at FF) |
-| Clock slew | at most 60 ps (sign-off) | bank 32.2 ps; tag 53.5 ps; top 32.8 ps | bank-signoff-16; tag-signoff-20; top-signoff-12c |
-| DRC, LVS | clean | tag clean; bank clean with no router marker (48 of 240 windows); top clean with no router marker (342 of 1,710 windows) | tag-signoff-20; bank-signoff-16; top-signoff-12c and -12b2 |
-| Static drop | 1% in each partition, 2% at the top | bank 0.52%; tag 0.85%; top 1.69% (VDD) and 1.56% (VSS), both at the banks' nodes (top-signoff-11d: 2.79% and 2.54%) | bank-signoff-16; tag-signoff-20; top-signoff-12c and -12b2 |
+| Setup at every corner and mode | no negative slack | tag passes (+7.1 ps); bank passes (+0.6 ps); top fails by -2.9 ps at SS on one endpoint in release-4 (the RTL before `3ba5a52`) and passes on top-13b; top-12c passed (+5.2 ps) on the earlier views | tag-signoff-24; bank-signoff-18 (release-5); release-4; top-signoff-13b; top-signoff-12c |
+| Hold at every corner and mode | no negative slack | tag passes (+2.9 ps at FF); bank passes (+2.1 ps); top passes in release-4 | tag-signoff-24; bank-signoff-18; release-4; top-signoff-12c (+4.2 ps at FF) |
+| Clock slew | at most 60 ps (sign-off) | bank 32.2 ps; tag 45.1 ps; top 32.8 ps | bank-signoff-18; tag-signoff-24; top-signoff-12c |
+| DRC, LVS | clean | tag clean (36 of 84 windows); bank clean with no router marker (48 of 240 windows); top clean with no router marker (342 of 1,710 windows) | tag-signoff-24; bank-signoff-18; top-signoff-12c and -12b2 |
+| Static drop | 1% in each partition, 2% at the top | bank 0.52%; tag 0.85%; top 1.69% (VDD) and 1.56% (VSS), both at the banks' nodes (top-signoff-11d: 2.79% and 2.54%) | bank-signoff-18; tag-signoff-24; top-signoff-12c and -12b2 |
 | Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,037 synthesized, 30,102 final | bank-pass10 |
-| Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,805 synthesized, 20,251 final | tag-9d |
+| Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,921 synthesized, 20,122 final | tag-15 |
 | Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 29,528 synthesized, 66,287 final | top-signoff-12c; top-12c |
 | Utilization | bank 52%, tag 54% on the final layout | bank 54.0%, tag 54.2%, both within 2 points | layout-targets-12b (bank-11, tag-eco-10d) |
 | SLVT share | at most 35% | bank 2.4%, tag 1.6%, top 3.0%, slice 2.5% | layout-targets-12b |
@@ -251,7 +258,7 @@ pass's scripts and not yet taken to their causes.
 | Outline | about 2:1 | 568.0 x 295.9 um (1.92:1) | layout-targets-6 (release-2) |
 | Plain channels | at most 12 um | 5.95 to 6.05 um | layout-targets-6 (release-2) |
 | Bank global route | no overflow | 169 (bank-pass10: 203, release-2: 559) | release-4 (bank-11 the same) |
-| Top global route | no overflow | none; setup -48.6 ps at SS on its estimates | release-4 (top-13b: none, -58.4 ps) |
+| Top global route | no overflow | none; setup -58.1 ps at SS on its estimates (release-4: none, -48.6 ps) | release-5 (top-14a the same; top-13b: none, -58.4 ps) |
 | Flat timing of the slice | no negative slack | setup -3.0 ps at SS `func` (6 endpoints); hold met at every corner (+2.1 ps at FF); every driver annotated (flat-13b on top-13b: -2.1 ps and -1.3 ps; flat-12c: -41.6 ps and -3.9 ps) | flat-r4 (release-4) |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
@@ -277,7 +284,10 @@ sixth in [runs/sixth_pass_partitions.rst](runs/sixth_pass_partitions.rst),
 [runs/tenth_pass.rst](runs/tenth_pass.rst) and
 [runs/tenth_pass_bank.rst](runs/tenth_pass_bank.rst), the eleventh in
 [runs/eleventh_pass.rst](runs/eleventh_pass.rst), the twelfth in
-[runs/twelfth_pass.rst](runs/twelfth_pass.rst), and the release runs in
+[runs/twelfth_pass.rst](runs/twelfth_pass.rst), the thirteenth in
+[runs/thirteenth_pass.rst](runs/thirteenth_pass.rst), the fourteenth in
+[runs/fourteenth_pass.rst](runs/fourteenth_pass.rst), the fifteenth in
+[runs/fifteenth_pass.rst](runs/fifteenth_pass.rst), and the release runs in
 [runs/release_runs.rst](runs/release_runs.rst). The bench,
 mutant and model runs are in [runs/bench_closure.rst](runs/bench_closure.rst).
 
