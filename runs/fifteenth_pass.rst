@@ -94,9 +94,10 @@ release-5 (runs/release_runs.rst) built the top of ``fe70852`` on tag-14's and
 bank-14's views in rel5. The top's figures through the global route equal
 top-14a's. Its detailed route took 55 and 57 minutes for its first two
 iterations (44,334 and then 15,374 violations) and 40 for its third (14,301),
-against 112 minutes for the whole of release-4's route, and it could not end
-before the session's end.
-The top therefore has no route, sign-off or flat timing on the mended RTL,
+then converged (2,468 after the fourth) and ended with no violation after 22
+iterations in 3 hours 48 minutes, against 112 minutes for the whole of
+release-4's route. Its ECO had just begun when the session had to land.
+The top therefore has no sign-off or flat timing on the mended RTL,
 and its pending rows still carry release-4's figures.
 
 The top in release-5 was built on tag-14's views, not on tag-15's. The two
@@ -106,7 +107,7 @@ which tag-15 eases, and 2.9 ps on ``iss_addr[26]``'s hold check at SS.
 Not run, and weaknesses
 -----------------------
 
-- The top has not been routed or signed off on the mended RTL. Flat timing,
+- The top of the mended RTL is routed (release-5) but has no ECO result or sign-off. Flat timing,
   the layout targets and the slice's scan shift have not been run on it.
 - ``eco.tcl`` reads the constraints ahead of the parasitics in its routed
   rounds, so its port paths read differently from sign-off's (3.7 ps against

@@ -378,7 +378,7 @@ synthesis. Trial runs of the fifteenth pass and ci-run22 shared the machine.
      - bank-signoff-18, about 35 minutes
      - ``SIGNOFF PASS``, 28 passed; setup +0.6 ps, hold +2.1 ps at FF, port skew 30.1 ps, clock slew 32.2 ps, static drop 0.52%, as bank-signoff-17
    * - ``brant_l2s``
-     - synthesis to global route in 74 minutes; detailed route not finished (below)
+     - synthesis to global route in 74 minutes; detailed route with no violation in 4 hours 10 minutes (below); ECO running at the session's landing
      - not run
      - none
 
@@ -395,14 +395,16 @@ ended with no violation after 22 iterations in 112 minutes at five threads:
     iteration 0      44,334 violations           55 minutes (4 h 25 min of CPU)
     iteration 1      15,374 violations           57 minutes (4 h 36 min of CPU)
     iteration 2      14,301 violations           40 minutes (3 h 11 min of CPU)
-    iteration 3      stopped unfinished at the session's end (11,317 violations at 30%)
+    iteration 3      2,468 violations            24 minutes
+    iterations 4-21  878, 517, 261, ... 26, 12, 0 violations
+    whole route      0 violations after 22 iterations, 3 h 48 min (the stage 4 h 10 min with fill and extraction)
 
 Most of iteration 0's violations were end-of-line keep-outs (7,884 on M2 and
 5,487 on M4), shorts (3,077 on M2 and 3,373 on M4) and spacing on M2 to M4.
 The global route's congestion map shows the spine's west half and the ingress
 block beside the west strip as the densest areas. Why this route is so much
 harder than release-4's (67,511 cells, 852 fewer, and a 30 ps input register
-lead where this one has 15) was not traced. The route could not end, and the
-top could not be signed off, before the session's end, so it was stopped there; the top of
-the mended RTL therefore still has no route, sign-off, flat timing, layout
-targets or scan shift.
+lead where this one has 15) was not traced. The route ended with no violation
+at 07:19, some 5 hours 25 minutes into the session, and the top's ECO had just
+begun when the session had to land. So the top of the mended RTL still has
+no sign-off, flat timing, layout targets or scan shift.

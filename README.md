@@ -23,9 +23,9 @@ stage with the top's threshold swaps on the tag's own routed wires
 |---|---|---|
 | `l2s_tag` | `SIGNOFF PASS`, 28 passed; setup +7.1 ps, hold +2.9 ps at FF, port skew 18.3 ps, static drop 0.85% | tag-15 and tag-signoff-24 (the swaps on tag-14's ECO database); tag-16 (`make` from an empty folder at `42cc5ae`) gives the same DEF, netlist, LEF and views, and a GDS that differs only in its date records; its sign-off tag-signoff-25 passes with the same figures |
 | `l2s_bank` | `SIGNOFF PASS`, 28 passed; setup +0.6 ps, hold +2.1 ps at FF, port skew 30.1 ps, static drop 0.52% | bank-signoff-18 in release-5 (bank-14, the same layout as bank-signoff-17's) |
-| `brant_l2s` | not signed off: its detailed route had not ended when it was stopped (44,334 violations after the first iteration, 15,374 after the second and 14,301 after the third, 40 to 57 minutes each); through the global route overflow 0 and setup -58.1 ps at SS before the ECO | release-5 (rel5 at `fe70852`, on tag-14's and bank-14's views) |
+| `brant_l2s` | not signed off: global route with overflow 0 and setup -58.1 ps at SS; detailed route with no violation after 22 iterations, but in 3 h 48 min (release-4: 112 min), so its ECO and sign-off could not run before this pass landed | release-5 (rel5 at `fe70852`, on tag-14's and bank-14's views) |
 
-So the top of the current RTL has no route, sign-off or flat timing, and the
+So the top of the current RTL has no sign-off or flat timing, and the
 layout targets and the slice's scan shift have not been run on it. Its
 pending rows carry release-4's figures. The figures below are release-4's, of
 the RTL before `3ba5a52`, unless a row names a later run.
