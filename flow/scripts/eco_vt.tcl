@@ -94,18 +94,36 @@ proc path_cells {path} {
 # flavours) or min (hold, slower flavours); guard is the other check's margin at the swapped cell's output. The paths are
 # read whole before any swap, since a swap updates the timing and drops the paths found before it (a crash in
 # sta::Path::vertex); pins outlive it.
+# At the top, setup of a path launched at a partition's output is mended to partition_margin more: the partition's
+# view drives the top's wire on its pin from a table, without the partition's own wire behind the pin, and flat timing
+# of eco-10 read the worst such path (bank 1's out_status[0] into a top register) 11.7 ps slower than the top did with
+# the views: 3.6 ps in the arc, 6.0 ps on the top's wire from the pin and 2.1 ps in the buffer behind it, whose input
+# slew read 100 ps flat and 87 ps with the view (flat -4.7 ps, the top +7.0 ps at SS).
+proc launched_in_partition {path} {
+    set start [get_property $path startpoint]
+    if {[$start is_top_level_port]} {
+        return 0
+    }
+    set iterm [sta::sta_to_db_pin $start]
+    return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
+}
 proc mend {kind corner margin guard} {
-    global offset flavours block
+    global offset flavours block partition_margin
     set other [expr {$kind eq "max" ? "slack_min" : "slack_max"}]
     set own [expr {$kind eq "max" ? "slack_max" : "slack_min"}]
     set step [expr {$kind eq "max" ? 1 : -1}]
-    set reach [expr {$margin + abs($offset($corner))}]
+    set extra [expr {$kind eq "max" ? $partition_margin : 0.0}]
+    set reach [expr {$margin + $extra + abs($offset($corner))}]
     set found {}
     foreach path [find_timing_paths -corner $corner -path_delay $kind -group_path_count 3000 -endpoint_path_count 1 \
             -slack_max $reach] {
         # Setup of a port path reads the offset more, hold less
         set port [[get_property $path startpoint] is_top_level_port]
         set bias [expr {$port ? ($kind eq "max" ? $offset($corner) : -$offset($corner)) : 0.0}]
+        # A path from a partition is held to its margin less by its extra margin
+        if {$extra > 0 && [launched_in_partition $path]} {
+            set bias [expr {$bias - $extra}]
+        }
         if {[get_property $path slack] + $bias >= $margin} {
             continue
         }
@@ -205,6 +223,7 @@ proc mend_slew {margin} {
 # A level without margins of its own takes the top's (settings of brant_l2s)
 set setup_margin [expr {[info exists settings(eco_setup_margin)] ? $settings(eco_setup_margin) : 5.0}]
 set hold_margin  [expr {[info exists settings(eco_hold_margin)] ? $settings(eco_hold_margin) : 3.0}]
+set partition_margin [expr {$top_level ? 15.0 : 0.0}]
 foreach round {1 2 3} {
     set sharper [mend_slew $hold_margin]
     set faster [mend max SS $setup_margin $hold_margin]
