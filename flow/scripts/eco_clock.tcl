@@ -118,15 +118,28 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
     }
 }
 note "eco clock: [dict size $port_registers] port registers on paths from the inputs and to the outputs"
-proc port_offsets {} {
-    global port_registers block
-    set mean [mean_clock_arrival clk SS]
+# The port registers' clock pins, found once
+set port_pins [dict create]
+dict for {name -} $port_registers {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+        dict set port_pins $name [get_pins [sta_name $name]/CLK]
+    }
+}
+# Their arrivals at SS against MEAN, the registers' mean arrival, or against the mean as it stands without MEAN
+# The timing is brought up to date once: pin_arrival (clock_report.tcl) asks for it at each pin, which took 0.3 s a
+# pin here after the path searches above, and six minutes for the 1,221 port registers. The mean takes some 7 s, so
+# a trial swap is read against the mean before it, and a swap is kept or undone on the mean after it.
+proc port_offsets {{mean ""}} {
+    global port_pins
+    if {$mean eq ""} {
+        set mean [mean_clock_arrival clk SS]
+    }
+    sta::worst_slack_cmd max
     set offsets [dict create]
-    dict for {name -} $port_registers {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
-            dict set offsets $name [expr {[pin_arrival [sta_name $name]/CLK] - $mean}]
-        }
+    dict for {name pin} $port_pins {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        dict set offsets $name [expr {[sta::time_sta_ui [dict get $times clk SS]] - $mean}]
     }
     return $offsets
 }
@@ -248,12 +261,11 @@ dict for {name offset_ps} [port_offsets] {
 note "eco clock: [dict size $roots] roots"
 
 # The goal at a root: the worst setup into its registers (setup), or the earliest port register behind it (skew)
-proc goal {registers kind} {
-    global port_registers
+proc goal {registers kind mean} {
     if {$kind eq "setup"} {
         return [worst $registers max SS to]
     }
-    set offsets [port_offsets]
+    set offsets [port_offsets $mean]
     set earliest 1e9
     foreach inst $registers {
         if {[dict exists $offsets [$inst getName]]} {
@@ -262,11 +274,12 @@ proc goal {registers kind} {
     }
     return $earliest
 }
-proc latest_port {} {
-    return [tcl::mathfunc::max {*}[dict values [port_offsets]]]
+proc latest_port {mean} {
+    return [tcl::mathfunc::max {*}[dict values [port_offsets $mean]]]
 }
 
 set count 0
+set mean [mean_clock_arrival clk SS]
 dict for {inst entry} $roots {
     lassign $entry iterm kind
     # The group: the registers behind the root
@@ -274,7 +287,7 @@ dict for {inst entry} $roots {
         ? [output_net $inst] : ""}]
     set group [expr {$root_net ne "" ? [registers_below $root_net] : [list $inst]}]
     set aim [expr {$kind eq "setup" ? $setup_margin : -$early}]
-    set reached [goal $group $kind]
+    set reached [goal $group $kind $mean]
     note [format "eco clock: %s at %s (%d registers): %.1f" $kind [$inst getName]/[[$iterm getMTerm] getName] \
         [llength $group] $reached]
     set candidates [concat [tree_above $iterm] [expr {$root_net ne "" && [$inst findITerm GCLK] eq "NULL" ? [list $inst] : {}}] \
@@ -290,7 +303,7 @@ dict for {inst entry} $roots {
         set master [$cell getMaster]
         # The group's own figure first, since the guards over a cell high in the tree take minutes
         $cell swapMaster $swap
-        set moved [expr {[goal $group $kind] > $reached + 0.5}]
+        set moved [expr {[goal $group $kind $mean] > $reached + 0.5}]
         $cell swapMaster $master
         if {!$moved} {
             continue
@@ -299,10 +312,11 @@ dict for {inst entry} $roots {
         lassign [guards $affected] out_setup in_hold_ss in_hold_ff
         $cell swapMaster $swap
         lassign [guards $affected] now_setup now_hold_ss now_hold_ff
-        set now [goal $group $kind]
+        set now_mean [mean_clock_arrival clk SS]
+        set now [goal $group $kind $now_mean]
         set ok [expr {$now > $reached + 0.5 && $now_setup >= min($out_setup, $setup_margin)
             && $now_hold_ss >= min($in_hold_ss, $hold_margin) && $now_hold_ff >= min($in_hold_ff, $hold_margin)
-            && [latest_port] <= $early}]
+            && [latest_port $now_mean] <= $early}]
         note [format "eco clock:   %s (%d registers below) to %s: %.1f, setup out %.1f, hold in %.1f (SS) %.1f (FF)%s" \
             [$cell getName] [llength $affected] [$swap getName] $now $now_setup $now_hold_ss $now_hold_ff \
             [expr {$ok ? "" : ", undone"}]]
@@ -311,6 +325,7 @@ dict for {inst entry} $roots {
             continue
         }
         set reached $now
+        set mean $now_mean
         incr count
     }
     # A group still short of setup: the clock cells above the launch register of its worst path take the super-low
@@ -341,7 +356,7 @@ dict for {inst entry} $roots {
         }
         set master [$cell getMaster]
         $cell swapMaster $swap
-        set moved [expr {[goal $group $kind] > $reached + 0.5}]
+        set moved [expr {[goal $group $kind $mean] > $reached + 0.5}]
         $cell swapMaster $master
         if {!$moved} {
             continue
@@ -350,13 +365,14 @@ dict for {inst entry} $roots {
         set in_setup [worst $affected max SS to]
         set out_hold_ss [worst $affected min SS from]
         set out_hold_ff [worst $affected min FF from]
-        set earliest [tcl::mathfunc::min {*}[dict values [port_offsets]]]
+        set earliest [tcl::mathfunc::min {*}[dict values [port_offsets $mean]]]
         $cell swapMaster $swap
         set now_setup [worst $affected max SS to]
         set now_hold_ss [worst $affected min SS from]
         set now_hold_ff [worst $affected min FF from]
-        set now [goal $group $kind]
-        set now_earliest [tcl::mathfunc::min {*}[dict values [port_offsets]]]
+        set now_mean [mean_clock_arrival clk SS]
+        set now [goal $group $kind $now_mean]
+        set now_earliest [tcl::mathfunc::min {*}[dict values [port_offsets $now_mean]]]
         set ok [expr {$now > $reached + 0.5 && $now_setup >= min($in_setup, $setup_margin)
             && $now_hold_ss >= min($out_hold_ss, $hold_margin) && $now_hold_ff >= min($out_hold_ff, $hold_margin)
             && $now_earliest >= min($earliest, -$early)}]
@@ -368,6 +384,7 @@ dict for {inst entry} $roots {
             continue
         }
         set reached $now
+        set mean $now_mean
         incr count
     }
 }
