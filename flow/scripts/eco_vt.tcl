@@ -97,8 +97,8 @@ proc path_cells {path} {
 # At the top, setup of a path launched at a partition's output is mended to partition_margin more: the partition's
 # view drives the top's wire on its pin from a table, without the partition's own wire behind the pin, and flat timing
 # of eco-10 read the worst such path (bank 1's out_status[0] into a top register) 11.7 ps slower than the top did with
-# the views: 3.6 ps in the arc, 6.0 ps on the top's wire from the pin and 2.1 ps in the buffer behind it, whose input
-# slew read 100 ps flat and 87 ps with the view (flat -4.7 ps, the top +7.0 ps at SS).
+# the views: 3.6 ps at the pin (1.2 ps of it at the clock pin), 6.0 ps on the top's wire from the pin and 2.0 ps in the
+# buffer behind it, whose input slew read 100 ps flat and 87 ps with the view (flat -4.7 ps, the top +7.0 ps at SS).
 proc launched_in_partition {path} {
     set start [get_property $path startpoint]
     if {[$start is_top_level_port]} {
