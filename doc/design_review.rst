@@ -134,11 +134,11 @@ Plan review
        with a 90 um strip of top logic west of the tag that keeps the outline
        at 1.90:1.
      - Top floorplan and global-route run, clock tree built to the ingress
-     - open: with a 20 um spine the global route overflowed by 263,154
-       (top-grt-2); with the 56 um spine it overflows by 1,548 (top-pass3)
-       and 1,434 (top-pass4). No net crosses the tag in top-pass4, whose
-       detailed route leaves 19 markers where grid stacks reach the tag's
-       pins on its south edge.
+     - passed (top-16, top-signoff-17): the global route has no overflow,
+       the detailed route ends with no violation, and routing, DRC and LVS
+       pass at sign-off. Earlier, with a 20 um spine the global route
+       overflowed by 263,154 (top-grt-2), and with the 56 um spine by 1,548
+       (top-pass3) and 1,434 (top-pass4).
    * - 11
      - A response slot is held 11 cycles against 8 skid entries, which caps
        throughput at 0.73 a cycle. A bank-queue slot is held about 7 cycles,
@@ -167,9 +167,10 @@ Plan review
      - high
      - The top adds M7 straps over the tag, which cross both.
      - Top grid check and static drop run (2% at the top, 1% in the tag)
-     - open: the grid check passes, and the static drop is 3.62% on VDD and
-       3.80% on VSS at the top (top-signoff-1) and 1.18% and 1.01% in the
-       tag (tag-signoff-5)
+     - passed: the grid check passes and the static drop is 1.69% on VDD
+       and 1.56% on VSS at the top (top-signoff-17) and 0.85% in the tag
+       (tag-signoff-24); the first sign-offs read 3.62% and 3.80% at the
+       top (top-signoff-1) and 1.18% and 1.01% in the tag (tag-signoff-5)
 
 Later changes
 -------------
@@ -346,7 +347,8 @@ Later changes
        latency 11 cycles at every bank and a drain of 4,241 cycles, as in
        bench-6, with the same single surviving mutant. ``rsp_link_up``
        meets its budget at every corner in top-signoff-9a, whose worst
-       output is ``rsp_id[10]`` at -1.1 ps
+       output is ``rsp_id[10]`` at -1.1 ps; in top-signoff-17 every output
+       meets its budget at every corner (worst +23.2 ps at SS)
    * - 29
      - A sector written back, stored again and written back again while
        memory holds its credits has two write-back table entries (6 and 8 in

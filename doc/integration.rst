@@ -14,8 +14,14 @@ The slice is not signed off. Release 1.0 is release-2's build: every level
 rebuilt from the RTL in one ``make signoff``. Its top ended ``SIGNOFF FAIL``
 on static drop, with setup, port-register skew, the slew limit and one LVS
 short open, and flat timing of the slice misses setup by 143.4 ps at SS
-(flat-3). Since then the tag signs off on its own (tag-signoff-14). Every
-figure below sits in one table for its section, with the run that produced
+(flat-3). Since then every level has signed off on its own builds, made
+stage by stage by ``make``: the tag (tag-signoff-25), the bank
+(bank-signoff-18) and the top with both partitions' verdicts
+(top-signoff-17: setup +5.07 ps at SS, hold +3.45 ps at FF, port-register
+skew 38.2 ps, static drop 1.69% and 1.56%), and flat timing of the slice
+passes at every corner and mode (flat-17). No release has been cut from that
+state yet, so the tables below still give release 1.0's figures unless a row
+names a later run. Every figure below sits in one table for its section, with the run that produced
 it. Run names are those of the run records. A figure that rests on the kit's
 typical-only memory models is marked as an estimate.
 

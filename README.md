@@ -8,7 +8,7 @@ placements of one bank partition `l2s_bank`, and 57 memory macros. Requests
 enter on the west edge, responses leave on the east edge and the memory link is
 on the north edge.
 
-![The routed slice as drawn in its top-level GDS (eco-10's top, made by flow/scripts/layout_png.py)](runs/sixteenth_pass_eco10_top_layout.png)
+![The routed slice as drawn in its top-level GDS (top-17, made by flow/scripts/layout_png.py)](runs/seventeenth_pass_top17_layout.png)
 
 ## Status
 
@@ -23,19 +23,30 @@ stage with the top's threshold swaps on the tag's own routed wires
 |---|---|---|
 | `l2s_tag` | `SIGNOFF PASS`, 28 passed; setup +7.1 ps, hold +2.9 ps at FF, port skew 18.3 ps, static drop 0.85% | tag-15 and tag-signoff-24 (the swaps on tag-14's ECO database); tag-16 (`make` from an empty folder at `42cc5ae`) gives the same DEF, netlist, LEF and views, and a GDS that differs only in its date records; its sign-off tag-signoff-25 passes with the same figures |
 | `l2s_bank` | `SIGNOFF PASS`, 28 passed; setup +0.6 ps, hold +2.1 ps at FF, port skew 30.1 ps, static drop 0.52% | bank-signoff-18 in release-5 (bank-14, the same layout as bank-signoff-17's) |
-| `brant_l2s` | `SIGNOFF FAIL`, 27 passed: setup and hold met at every corner and mode (+3.58 ps, +3.10 ps) but the slack check failed on its stale pending row (since removed); port-register skew 47.53 ps against 47.15 ps (22 ingress capture registers, open) | top-signoff-e10 on eco-10: release-5's route (on tag-14's views, the same LEF as tag-16's) with the top's ECO on tag-16's and bank-14's views and eleven clock swaps replayed by `flow/eco/top_release5_swaps.tcl` at `9b70741` (runs/sixteenth_pass.rst) |
+| `brant_l2s` | `SIGNOFF PASS`, 29 passed; setup +5.07 ps at SS, hold +3.45 ps at FF, port skew 38.2 ps, clock slew 31.7 ps, static drop 1.69% (VDD) and 1.56% (VSS), both partitions' verdicts read PASS | top-signoff-17 on top-17: `make` at `0a1f909` (the top's ECO stage, clock step included, on top-16's route; top-16 is `make` from the top's synthesis on tag-16's and bank-14's views) (runs/seventeenth_pass.rst) |
 
-On eco-10, scan shift passes through all 54 chains (53,230 flops), the layout
-targets pass, and flat timing fails by -4.7 ps at SS `func` on 7 endpoints
-(bank 1 into top registers). The top's ECO stage now ends with a clock step
-(`flow/scripts/eco_clock.tcl`) that swaps clock buffers' flavours in place;
-its port-register set was corrected at `7af776f` and has not run since. `make`
-from an empty folder rebuilds a top (top-16) that has not been signed off. The
-figures below are release-4's, of the RTL before `3ba5a52`, unless a row names
-a later run.
+Our own checks on top-17 all pass: flat timing of the slice (flat-17: setup
++0.6 ps at SS `func`, inside bank 0; hold +1.4 ps at FF; every corner and
+mode, every driver annotated), scan shift through all 54 chains (53,230
+flops), the layout targets and the reset simulation. The top's ECO now holds
+paths launched at a partition's output to 15 ps more setup margin than the
+rest, since the views read the worst of them 11.7 ps faster than flat timing
+(eco-10's -4.7 ps); and its clock step reads the port registers' arrivals
+with one timing update a pass (a trial swap took 25 minutes before, the whole
+step 12 minutes after). The commit after `0a1f909` changes only a comment in
+`eco_vt.tcl`; top-17r, the top's ECO stage made again at that commit, gives
+the same ECO and final databases, DEF and netlist, and a SPEF and GDS that
+differ only in their dates. No release run has been made of this state.
+`flow/eco/top_release5_swaps.tcl`, outside the build and CI, replays the
+eleven clock swaps of eco-10 (the sixteenth pass's layout, release-5's route)
+and runs at commit `9b70741`; top-17 does not need it. The figures below are release-4's, of the RTL before `3ba5a52`,
+unless a row names a later run.
 
-The latest complete release run is release-4 (runs/release_runs.rst; release-5,
-above, did not finish its top): `make -j2
+The latest release run, release-5 (runs/release_runs.rst, commit `fe70852`),
+ended with the bank `SIGNOFF PASS`, the tag `SIGNOFF OPEN` (setup -0.03 ps
+under its pending row) and the top `SIGNOFF FAIL` (top-signoff-r5: setup
+-60.65 ps at SS, port skew 54.78 ps); the passes since mended the tag and the top. The
+release run before it, release-4, was `make -j2
 signoff THREADS=5` from an empty `build/`, in a clone of commit `a6f55e6` that
 was moved to `2406b5d` before the top's first stage (the two differ only in
 the top's tree stage and its settings, which no partition stage reads). It is
@@ -248,22 +259,22 @@ pass's scripts and not yet taken to their causes.
 | Coverage | 90% of lines and branches | 99.72% lines, 99.20% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | bench-9; bank-signoff-18, tag-signoff-24 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 27 of 30, 18 of 20 | bench-9; bank-signoff-18, tag-signoff-24 |
 | Gate-level simulation | passes | 24 of 24 at every level, on each level's synthesized and final netlists | release-2; tag-signoff-14 |
-| Setup at every corner and mode | no negative slack | tag passes (+7.1 ps); bank passes (+0.6 ps); top fails by -2.9 ps at SS on one endpoint in release-4 (the RTL before `3ba5a52`) and passes on top-13b; top-12c passed (+5.2 ps) on the earlier views | tag-signoff-24; bank-signoff-18 (release-5); release-4; top-signoff-13b; top-signoff-12c |
-| Hold at every corner and mode | no negative slack | tag passes (+2.9 ps at FF); bank passes (+2.1 ps); top passes in release-4 | tag-signoff-24; bank-signoff-18; release-4; top-signoff-12c (+4.2 ps at FF) |
-| Clock slew | at most 60 ps (sign-off) | bank 32.2 ps; tag 45.1 ps; top 32.8 ps | bank-signoff-18; tag-signoff-24; top-signoff-12c |
-| DRC, LVS | clean | tag clean (36 of 84 windows); bank clean with no router marker (48 of 240 windows); top clean with no router marker (342 of 1,710 windows) | tag-signoff-24; bank-signoff-18; top-signoff-12c and -12b2 |
-| Static drop | 1% in each partition, 2% at the top | bank 0.52%; tag 0.85%; top 1.69% (VDD) and 1.56% (VSS), both at the banks' nodes (top-signoff-11d: 2.79% and 2.54%) | bank-signoff-18; tag-signoff-24; top-signoff-12c and -12b2 |
+| Setup at every corner and mode | no negative slack | tag passes (+7.1 ps); bank passes (+0.6 ps); top passes (+5.07 ps at SS, `_52867_` to `_42025_`) | tag-signoff-24; bank-signoff-18 (release-5); top-signoff-17 |
+| Hold at every corner and mode | no negative slack | tag passes (+2.9 ps at FF); bank passes (+2.1 ps); top passes (+3.45 ps at FF) | tag-signoff-24; bank-signoff-18; top-signoff-17 |
+| Clock slew | at most 60 ps (sign-off) | bank 32.2 ps; tag 45.1 ps; top 31.7 ps | bank-signoff-18; tag-signoff-24; top-signoff-17 |
+| DRC, LVS | clean | tag clean (36 of 84 windows); bank clean with no router marker (48 of 240 windows); top clean with no router marker (342 of 1,710 windows) | tag-signoff-24; bank-signoff-18; top-signoff-17 |
+| Static drop | 1% in each partition, 2% at the top | bank 0.52%; tag 0.85%; top 1.69% (VDD) and 1.56% (VSS), both at the banks' nodes (top-signoff-11d: 2.79% and 2.54%) | bank-signoff-18; tag-signoff-24; top-signoff-17 |
 | Cells, bank (planned 21,000) | at most 63,000 synthesized | 20,037 synthesized, 30,102 final | bank-pass10 |
 | Cells, tag (planned 20,000) | at most 60,000 synthesized | 14,921 synthesized, 20,122 final | tag-15 |
-| Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 29,528 synthesized, 66,287 final | top-signoff-12c; top-12c |
-| Utilization | bank 52%, tag 54% on the final layout | bank 54.0%, tag 54.2%, both within 2 points | layout-targets-12b (bank-11, tag-eco-10d) |
-| SLVT share | at most 35% | bank 2.4%, tag 1.6%, top 3.0%, slice 2.5% | layout-targets-12b |
+| Cells, top (planned 13,000, locked 26,000) | at most 39,000 synthesized | 29,534 synthesized (29,539 by the flow's count), 67,390 final | top-signoff-17; top-17 |
+| Utilization | bank 52%, tag 54% on the final layout | bank 54.0%, tag 53.8%, both within 2 points | layout-17 (bank-14, tag-16r) |
+| SLVT share | at most 35% | bank 2.4%, tag 1.4%, top 4.2%, slice 2.9% | layout-17 |
 | Die area (the limits' goal) | bank at most 23,100 um2, tag 8,250, slice 169,000 | bank 193.43 x 119.34 um (23,084 um2), tag 69.98 x 117.45 um (8,220), slice 567.97 x 295.92 um (168,074), all pass | release-2 |
 | Outline | about 2:1 | 568.0 x 295.9 um (1.92:1) | layout-targets-6 (release-2) |
 | Plain channels | at most 12 um | 5.95 to 6.05 um | layout-targets-6 (release-2) |
 | Bank global route | no overflow | 169 (bank-pass10: 203, release-2: 559) | release-4 (bank-11 the same) |
 | Top global route | no overflow | none; setup -58.1 ps at SS on its estimates (release-4: none, -48.6 ps) | release-5 (top-14a the same; top-13b: none, -58.4 ps) |
-| Flat timing of the slice | no negative slack | setup -3.0 ps at SS `func` (6 endpoints); hold met at every corner (+2.1 ps at FF); every driver annotated (flat-13b on top-13b: -2.1 ps and -1.3 ps; flat-12c: -41.6 ps and -3.9 ps) | flat-r4 (release-4) |
+| Flat timing of the slice | no negative slack | setup +0.6 ps at SS `func` (inside bank 0); hold +1.4 ps at FF; every corner and mode, every driver annotated (flat-eco10: -4.7 ps; release-4's flat-r4: -3.0 ps) | flat-17 |
 
 `QUEUE_DEPTH` is 10 (run synthesis-first). The cell counts are those of the
 project's synthesis script; the final counts include repair and hold buffers,
@@ -291,7 +302,9 @@ sixth in [runs/sixth_pass_partitions.rst](runs/sixth_pass_partitions.rst),
 [runs/twelfth_pass.rst](runs/twelfth_pass.rst), the thirteenth in
 [runs/thirteenth_pass.rst](runs/thirteenth_pass.rst), the fourteenth in
 [runs/fourteenth_pass.rst](runs/fourteenth_pass.rst), the fifteenth in
-[runs/fifteenth_pass.rst](runs/fifteenth_pass.rst), and the release runs in
+[runs/fifteenth_pass.rst](runs/fifteenth_pass.rst), the sixteenth in
+[runs/sixteenth_pass.rst](runs/sixteenth_pass.rst), the seventeenth in
+[runs/seventeenth_pass.rst](runs/seventeenth_pass.rst), and the release runs in
 [runs/release_runs.rst](runs/release_runs.rst). The bench,
 mutant and model runs are in [runs/bench_closure.rst](runs/bench_closure.rst).
 
