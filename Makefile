@@ -7,10 +7,10 @@ SIGNOFF  := signoff run
 CI_OUT   := build/signoff-ci
 
 .PHONY: ci function early flow-ci floorplan-check scan-shift reset-xcheck model synth place layout views signoff clean \
-	layout-l2s_bank layout-l2s_tag layout-brant_l2s signoff-l2s_bank signoff-l2s_tag signoff-brant_l2s rsp-station-equiv
+	layout-l2s_bank layout-l2s_tag layout-brant_l2s signoff-l2s_bank signoff-l2s_tag signoff-brant_l2s rsp-station-equiv verdict-check
 
 # Continuous integration
-ci: function flow-ci early floorplan-check scan-shift reset-xcheck rsp-station-equiv
+ci: function flow-ci early floorplan-check scan-shift reset-xcheck rsp-station-equiv verdict-check
 
 # RTL, bench, coverage and mutants on the assembled slice
 function:
@@ -77,7 +77,8 @@ views:
 	$(MAKE) --no-print-directory -f flow/views.mk THREADS=$(THREADS)
 
 # Sign-off of every level, each partition as soon as its layout is built and the top after both, since the top's
-# levels check reads their runs. Every step runs, and the target fails at the end if any did.
+# levels check reads their runs. Every step runs, and the target fails at the end if any did. A level passes only
+# on the verdict SIGNOFF PASS: SIGNOFF OPEN and SIGNOFF PARTIAL exit 0 too (release-5's tag was OPEN).
 signoff-l2s_bank signoff-l2s_tag: signoff-%: layout-%
 	@mkdir -p build/signoff
 	@$(SIGNOFF) signoff/$*.toml -j $(THREADS) --out build/signoff/$*; echo $$? > build/signoff/$*.status
@@ -89,12 +90,19 @@ signoff: signoff-brant_l2s
 	@status=0; \
 	for level in $(LEVELS); do \
 		test "$$(cat build/signoff/$$level.status)" = 0 || { echo "$$level: sign-off did not pass"; status=1; }; \
+		flow/scripts/signoff_verdict.sh build/signoff/$$level || status=1; \
 		tests/scan_shift/run.sh $$level || status=1; \
 	done; \
 	tests/flat_timing/run.sh || status=1; \
 	tests/layout_targets/run.sh build/l2s_bank/final.odb build/l2s_tag/final.odb build/brant_l2s/final.odb || status=1; \
 	tests/reset_xcheck/run.sh || status=1; \
 	exit $$status
+
+# The sign-off verdict gate that the signoff target uses: a PASS report passes, an OPEN one and a missing one fail
+verdict-check:
+	flow/scripts/signoff_verdict.sh tests/cases/signoff_verdict_pass
+	! flow/scripts/signoff_verdict.sh tests/cases/signoff_verdict_open
+	! flow/scripts/signoff_verdict.sh tests/cases/signoff_verdict_missing
 
 clean:
 	rm -rf build/*

@@ -171,14 +171,24 @@ only in its ``*DATE`` line, and the GDS in its date records, as tag-16's did.
 The tag's ECO stage at ``623c5f2`` was started again in tag-16r's folder to
 show the same for the tag; it had not finished when this pass landed.
 
+The sign-off gate of make signoff
+---------------------------------
+
+``make signoff`` took a level as signed off when the command exited 0, which
+``SIGNOFF OPEN`` does too (release-5's tag was open and passed that test).
+``flow/scripts/signoff_verdict.sh`` now reads the verdict from the level's
+``report.json`` and passes only on ``PASS``; ``make signoff`` runs it for each
+level. It passes on top-signoff-17's report and fails on release-5's tag
+report (``OPEN``) and on a folder without a report; ``make verdict-check``,
+part of ``make ci``, runs it on a passing, an open and a missing report under
+``tests/cases/``.
+
 Weaknesses found
 ----------------
 
 - No release run has been made of ``623c5f2`` or later: the verdicts above
   come from stage-by-stage builds in clones whose folders held copies of
   earlier stages, each checked up to date by ``make``.
-- ``make signoff`` still takes a level's sign-off as passed when the command
-  exits 0, which ``SIGNOFF OPEN`` does too.
 - The bank's global route still overflows by 169, which the sign-off command
   does not check.
 - Flat timing passes by +0.6 ps at SS and +1.4 ps at FF hold; the 15 ps extra

@@ -323,11 +323,13 @@ scan target check (`tests/floorplan_check`), a scan shift through every chain
 of the bank's netlist (`tests/scan_shift`), the four-state reset simulation
 (`tests/reset_xcheck`) and a random co-simulation of the response station S2
 against its form before its choice was registered a cycle ahead
-(`tests/rsp_station_equiv`).
+(`tests/rsp_station_equiv`), and the sign-off verdict gate
+(`flow/scripts/signoff_verdict.sh`) on a passing, an open and a missing report.
 
 `make layout` takes every level to GDS, the partitions first with their views
 for the top, and `make signoff` then runs `signoff run` on each level and our
-own checks. With `make -j2 signoff THREADS=7` the two partitions build side by
+own checks; a level counts as signed off only where its report's verdict is
+`PASS` (`SIGNOFF OPEN` also exits 0). With `make -j2 signoff THREADS=7` the two partitions build side by
 side, each is signed off as soon as its layout stands, and the top follows.
 From an empty `build/` the partitions take about 1.5 hours to their sign-off
 (release-1).
