@@ -168,8 +168,9 @@ inputs up to its route, ``make -f flow/flow.mk LEVEL=brant_l2s THREADS=8 gds``
 made the top's ECO stage, final stage and GDS again: the ECO database, the
 final database, DEF and netlist equal top-17's (SHA-256); the SPEF differs
 only in its ``*DATE`` line, and the GDS in its date records, as tag-16's did.
-The tag's ECO stage at ``623c5f2`` was started again in tag-16r's folder to
-show the same for the tag; it had not finished when this pass landed.
+The tag's ECO stage at ``623c5f2``, run again in tag-16r's folder (five
+threads), wrote the same ECO database once more, so its final stage, GDS and
+views stood up to date, and they equal tag-16's byte for byte.
 
 The sign-off gate of make signoff
 ---------------------------------
@@ -182,6 +183,13 @@ level. It passes on top-signoff-17's report and fails on release-5's tag
 report (``OPEN``) and on a folder without a report; ``make verdict-check``,
 part of ``make ci``, runs it on a passing, an open and a missing report under
 ``tests/cases/``.
+
+CI
+--
+
+ci-run26 passed on ``de2686a`` in a clean clone with an empty HOME (17 min
+19 s). A first run on ``37538c0`` was stopped when the verdict gate was added.
+The landing commit after ``de2686a`` changes only run records.
 
 Weaknesses found
 ----------------
