@@ -199,6 +199,12 @@ Weaknesses found
   earlier stages, each checked up to date by ``make``.
 - The bank's global route still overflows by 169, which the sign-off command
   does not check.
-- Flat timing passes by +0.6 ps at SS and +1.4 ps at FF hold; the 15 ps extra
-  margin on paths from partitions was set from one path's reading (11.7 ps),
-  not from a survey of every partition output.
+- Flat timing passes by +0.6 ps at SS and +1.4 ps at FF hold. The 15 ps extra
+  margin on paths from partitions was set from one path's reading (11.7 ps).
+  survey-17 then read, on top-17 at SS ``func``, every top endpoint within
+  60 ps of setup that a partition's output reaches in flat timing (136,
+  ``scan_out`` ports among them) against the top's own timing with the views
+  (the worst path from a partition to each): the views read 8.5 to 11.0 ps
+  more slack at every one of them (median 9.8 ps), none more than 15 ps. The
+  worst such endpoint reads +12.3 ps flat (``_41747_/D``) and +22.7 ps with
+  the views. The gap is systematic, and the views themselves still carry it.
