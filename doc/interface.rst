@@ -466,6 +466,11 @@ Sectors and MSHRs
        memory link, so the read returns the newest written data. The memory
        controller must keep requests to one address in order.
      - ``random``, ``review``
+   * - Miss to a sector of a line in the same set and bank as a write-back
+       that has not left yet, the two addresses differing in bit 39 alone
+     - The miss does not wait: only a write-back of the same sector, equal
+       in every bit from 39 to 5, holds a read back.
+     - ``review``
    * - Partial stores, loads and write-back reads to one sector back to back
      - Each sees the data of every store accepted before it.
      - ``review``

@@ -88,9 +88,10 @@ package l2s_model_pkg;
     return result;
   endfunction
 
-  // Sectors with address bit 39 set belong to another agent
+  // Sectors with address bits 39 and 38 at 1 and 0 belong to another agent. The slice's own
+  // sectors may have bit 39 set when bit 38 is set too.
   function automatic bit is_external(sector_t sector);
-    return sector[34];
+    return sector[34] & ~sector[33];
   endfunction
 
   function automatic data_t merge_bytes(data_t old_data, data_t new_data, bit [31:0] byte_en);

@@ -207,8 +207,8 @@ module tb_brant_l2s;
     return {tag, 7'(set), 2'(bank), 5'd0};
   endfunction
 
-  function automatic bit [39:0] external_address(bit [24:0] tag, int set, int bank);
-    return {1'b1, tag, 7'(set), 2'(bank), 5'd0};
+  function automatic bit [39:0] external_address(bit [23:0] tag, int set, int bank);
+    return {2'b10, tag, 7'(set), 2'(bank), 5'd0};
   endfunction
 
   function automatic bit [31:0] word_enable(int word);
@@ -998,9 +998,9 @@ module tb_brant_l2s;
     external_pool.delete();
     for (int i = 0; i < 12; i++) begin
       if (i < 6) begin
-        external_pool.push_back(external_address(25'(urange(1, 3)), conflict_sets[0], urange(0, 3)));
+        external_pool.push_back(external_address(24'(urange(1, 3)), conflict_sets[0], urange(0, 3)));
       end else begin
-        external_pool.push_back(external_address(25'(urange(1, 3)), urange(0, 127), urange(0, 3)));
+        external_pool.push_back(external_address(24'(urange(1, 3)), urange(0, 127), urange(0, 3)));
       end
     end
   endfunction
@@ -1633,7 +1633,7 @@ module tb_brant_l2s;
     bit [39:0] x;
     int first;
     int second;
-    x = external_address(25'h440, 55, 3);
+    x = external_address(24'h440, 55, 3);
     hold_sector[x[39:5]] = 1;
     first = load(x);
     wait_read(x[39:5], 1);
@@ -1866,7 +1866,7 @@ module tb_brant_l2s;
                      reads_total - reads_before));
     end
 
-    x = external_address(25'h4E8, 39, 1);
+    x = external_address(24'h4E8, 39, 1);
     hold_sector[x[39:5]] = 1;
     handle = load(x);
     wait_read(x[39:5], 1);
@@ -2293,6 +2293,86 @@ module tb_brant_l2s;
     grant_memory_credits(memory_target - 1);
   endtask
 
+  // Link-up with one memory credit. Y is loaded, then X, whose address has bits 39 and 38 set
+  // and differs from Y's in bit 39 alone, is stored in the same set and bank. A release sends D's
+  // write-back on the credit and leaves X's waiting. After an acquire a load of Y misses; Y is in
+  // no write-back entry, so when one more credit comes, the read of Y leaves ahead of X's
+  // write-back (reads and write-backs alternate, and a write-back left last).
+  task automatic review_miss_beside_writeback(int bank);
+    bit [39:0] d;
+    bit [39:0] x;
+    bit [39:0] y;
+    int release_handle;
+    int handle;
+    int loaded;
+    int reads_of_y;
+    longint deadline;
+    longint writes_before;
+    longint reads_before;
+    longint accepted_before;
+    longint responses_before;
+    string what;
+
+    what = $sformatf("miss beside a write-back in bank %0d", bank);
+    d = address(26'h660 + 26'(4 * bank), 20, bank);
+    x = address(26'h3000661 + 26'(4 * bank), 50, bank);
+    y = x & ~(40'd1 << 39);
+
+    restart_with_memory_credits(1);
+    accepted_before = accepted_total;
+    responses_before = responses_total;
+    wait_done(load(y));
+    wait_quiet();
+    while (slice_mem_credits == 0) begin
+      tick();
+    end
+    memory_withhold = 1;
+    memory_grants = 0;
+    writes_before = writes_total;
+    reads_of_y = reads_of[y[39:5]];
+
+    store_expected(d, 0);
+    store_expected(x, 1);
+    release_walked(release_handle);
+    if (writes_total != writes_before + 1 || !writes_of.exists(d[39:5])) begin
+      fail($sformatf("%s: %0d write-backs on one credit, expected D alone", what, writes_total - writes_before));
+    end
+
+    handle = acquire_epoch();
+    loaded = load(y);
+    tick(100);
+    reads_before = reads_total;
+    if (requests[loaded].state == DONE || writes_total != writes_before + 1) begin
+      fail($sformatf("%s: a request left or the load was answered while memory held its credits", what));
+    end
+
+    memory_grants = 1;
+    deadline = cycle + 200;
+    while (writes_total + reads_total == writes_before + 1 + reads_before) begin
+      if (cycle > deadline) begin
+        fail($sformatf("%s: nothing left within 200 cycles of one credit", what));
+      end
+      tick();
+    end
+    tick(16);
+    if (writes_total != writes_before + 1 || reads_total != reads_before + 1) begin
+      fail($sformatf("%s: one credit sent %0d write-backs and %0d reads, expected the read of Y alone",
+                     what, writes_total - writes_before - 1, reads_total - reads_before));
+    end
+    if (reads_of[y[39:5]] != reads_of_y + 1) begin
+      fail($sformatf("%s: the read that left was not Y's", what));
+    end
+
+    memory_withhold = 0;
+    wait_answer(loaded, latency_max + 100, what);
+    wait_answer(release_handle, 200, $sformatf("%s, release", what));
+    check_one_response_each(accepted_before, responses_before, what);
+    if (ordered_writebacks.size() != 0) begin
+      fail($sformatf("%s: %0d expected write-backs never left", what, ordered_writebacks.size()));
+    end
+    grant_memory_credits(memory_target - 1);
+  endtask
+
   // After all response credits are spent, the consumer grants count, then takes count responses
   // without returning any: a hit, a miss and hits
   task automatic review_response_credits(int count);
@@ -2431,6 +2511,10 @@ module tb_brant_l2s;
     for (int bank = 0; bank < 4; bank++) begin
       review_miss_behind_two_writebacks(bank);
     end
+    phase("a miss beside a write-back whose address differs in bit 39 alone");
+    for (int bank = 0; bank < 4; bank++) begin
+      review_miss_beside_writeback(bank);
+    end
     phase("64 to 255 response and memory credits");
     foreach (credit_counts[k]) begin
       review_response_credits(credit_counts[k]);
@@ -2480,7 +2564,7 @@ module tb_brant_l2s;
         handle = config_read(REG_EPOCH);
       end
       if (k % 32 == 5) begin
-        probe = external_address(25'h610 + 25'(k), 60 + k % 50, k % 4);
+        probe = external_address(24'h610 + 24'(k), 60 + k % 50, k % 4);
         handle = load(probe);
         wait_done(handle);
         model.external_update(probe[39:5], random_data(), cycle + 1);
@@ -2495,7 +2579,7 @@ module tb_brant_l2s;
     finish_request(config_read(REG_EPOCH));
 
     phase("a read held across many acquires");
-    x = external_address(25'h630, 12, 0);
+    x = external_address(24'h630, 12, 0);
     hold_sector[x[39:5]] = 1;
     handle = load(x);
     wait_read(x[39:5], 1);
@@ -2510,7 +2594,7 @@ module tb_brant_l2s;
     finish_request(load(x));
 
     phase("releases alone carry the counter far past the last acquire");
-    x = external_address(25'h631, 13, 1);
+    x = external_address(24'h631, 13, 1);
     finish_request(load(x));
     finish_request(acquire_epoch());
     model.external_update(x[39:5], random_data(), cycle + 1);
@@ -2570,7 +2654,7 @@ module tb_brant_l2s;
         if (way == writer) begin
           lines[way] = address(26'h700 + 26'(round), set, round % 4);
         end else begin
-          lines[way] = external_address(25'h700 + 25'(8 * round + way), set, round % 4);
+          lines[way] = external_address(24'h700 + 24'(8 * round + way), set, round % 4);
         end
         finish_request(load(lines[way]));
       end
@@ -2607,7 +2691,7 @@ module tb_brant_l2s;
         foreach (busy[k]) begin
           wait_read(busy[k][39:5], 1);
         end
-        x = external_address(25'h740 + 25'(8 * set + way), 40 + set, set % 4);
+        x = external_address(24'h740 + 24'(8 * set + way), 40 + set, set % 4);
         hold_sector[x[39:5]] = 1;
         first = load(x);
         wait_read(x[39:5], 1);
@@ -2632,11 +2716,11 @@ module tb_brant_l2s;
     bit [39:0] probes[$];
     int handle;
     for (int set = 0; set < 128; set++) begin
-      probes.push_back(external_address(25'h760, set, set % 4));
+      probes.push_back(external_address(24'h760, set, set % 4));
     end
     for (int way = 1; way < 8; way++) begin
-      probes.push_back(external_address(25'h760 + 25'(way), 42, 2));
-      probes.push_back(external_address(25'h760 + 25'(way), 125, 1));
+      probes.push_back(external_address(24'h760 + 24'(way), 42, 2));
+      probes.push_back(external_address(24'h760 + 24'(way), 125, 1));
     end
     foreach (probes[k]) begin
       wait_open_below(12);
@@ -2677,7 +2761,7 @@ module tb_brant_l2s;
         wait_open_below(12);
         handle = acquire_epoch();
       end
-      x = external_address(25'h780 + 25'(probe), probe % 128, probe % 4);
+      x = external_address(24'h780 + 24'(probe), probe % 128, probe % 4);
       hold_sector[x[39:5]] = 1;
       first = load(x);
       wait_read(x[39:5], 1);
@@ -2723,7 +2807,7 @@ module tb_brant_l2s;
       wait_quiet(40000);
 
       for (int offset = 0; offset < 12; offset++) begin
-        x = external_address(25'h7C0 + 25'(probe), 24 + probe % 96, probe % 4);
+        x = external_address(24'h7C0 + 24'(probe), 24 + probe % 96, probe % 4);
         probe++;
         hold_sector[x[39:5]] = 1;
         first = load(x);
