@@ -283,3 +283,81 @@ mutants-5. The one survivor is still S1's row bit 5, which remaps every bank
 command alike. All twelve runs pass on both netlists from each of the four
 start states. The netlists are top-pass4's, so this gate simulation does not
 cover the fifth pass's layouts.
+
+bench-10 and badinput-4: the write-back table's lookup on address bit 39
+------------------------------------------------------------------------
+
+A fault in the write-back table's lookup passed every CI run on commit
+04c69d8: each entry compared on its low 34 bits
+(``tests/cases/wbtable_compare_34_bits.patch``). The 34-bit slice is
+zero-extended against the 35-bit lookup address, so a lookup with address
+bit 39 clear matches an entry that differs from it in bit 39 alone, and a
+lookup with bit 39 set matches no entry. Both need a write-back of a sector
+with bit 39 set, and no run made one: the reference model held every sector
+with bit 39 set for another agent, so the bench only loaded from them.
+
+The model now keeps that agent's region to bits 39 and 38 at 1 and 0, so the
+slice's own sectors may have bit 39 set when bit 38 is set too. The addresses
+that the bench already gave the other agent are unchanged. ``+test=review``
+gains a case in each bank (``review_miss_beside_writeback``): with one memory
+credit, Y is loaded, then X, whose address has bits 39 and 38 set and differs
+from Y's in bit 39 alone, is stored in the same set and bank. A release sends
+D's write-back on the credit and leaves X's waiting. After an acquire a load
+of Y misses. When one more credit comes, the read of Y must be the one
+request that leaves, since reads and write-backs alternate and a write-back
+left last. The *Brant-L2S interface* lists the case in "Where requests meet".
+
+bench-10: ``signoff run signoff/brant_l2s.toml --only
+lock,design,bench,coverage,mutants -j 8`` on the RTL of 04c69d8 with this
+bench::
+
+    PASS  bench        15 of 15 items passed, 121 s
+    PASS  coverage     3 of 3 items passed, 134 s
+    PASS  mutants      2 of 2 items passed, 422 s
+            note: survivor 24 (all): rtl/top/l2s_req_station.v:96: u_req_station.row_q[5] inverted
+
+Lines 99.72%, branches 99.20%, mutants 29 of 30 and 20 of 20, all as in
+bench-9. The figures (hit latency 11 cycles in every bank, 1,000 requests per
+1,000 cycles, drain 4,241 cycles) are unchanged. bench-10t and bench-10b ran
+the same checks on the tag and the bank with their own configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Bench
+     - Lines, branches
+     - Mutants
+   * - bench-10
+     - slice
+     - 15 of 15
+     - 99.72%, 99.20%
+     - 29 of 30, 20 of 20
+   * - bench-10t
+     - ``l2s_tag``
+     - 15 of 15
+     - 99.76%, 98.90%
+     - 27 of 30, 18 of 20 (survivors 1, 2, 28, 98 and 107, as in tag-signoff-24)
+   * - bench-10b
+     - ``l2s_bank``
+     - 15 of 15
+     - 100%, 100%
+     - 30 of 30, 20 of 20
+
+badinput-4: ``signoff run signoff/brant_l2s.toml --only design,bench`` in a
+copy of the repository with the patch applied and this bench. The review run
+fails, and the other 11 runs pass::
+
+    FAIL  bench        14 of 15 items passed, 116 s
+            fail run/test=review: BENCH FAIL, after: cycle 89037: miss beside a write-back in bank 0: one credit sent 1 write-backs and 0 reads, expected the read of Y alone
+
+A first form of the case, with bit 39 clear in X and set in Y, passed with the
+patch applied: under the fault a lookup with bit 39 set matches no entry, so Y
+did not wait. The case's X therefore has bit 39 set.
+
+Not shown by any run: the fault's other half, a lookup with bit 39 set that
+misses its own sector's entries. In the case only Y misses after the acquire,
+and no run makes a sector with bit 39 set miss behind its own write-back.
+Gate-level simulation was not run with this bench, since no netlist was built
+with it.

@@ -42,6 +42,15 @@ eleven clock swaps of eco-10 (the sixteenth pass's layout, release-5's route)
 and runs at commit `9b70741`; top-17 does not need it. The figures below are release-4's, of the RTL before `3ba5a52`,
 unless a row names a later run.
 
+Since the sign-off runs in the table above, the bench also writes back sectors
+with address bit 39 set, and its review run checks that a miss to a sector
+that differs from a waiting write-back in bit 39 alone does not wait
+(runs/bench_closure.rst). With
+that bench the `lock`, `design`, `bench`, `coverage` and `mutants` checks pass
+at every level (bench-10, bench-10t, bench-10b), and the review run fails on a
+write-back table that compares 34 of its 35 address bits (badinput-4). No
+sign-off run and no gate-level simulation has used that bench yet.
+
 The latest release run, release-5 (runs/release_runs.rst, commit `fe70852`),
 ended with the bank `SIGNOFF PASS`, the tag `SIGNOFF OPEN` (setup -0.03 ps
 under its pending row) and the top `SIGNOFF FAIL` (top-signoff-r5: setup
@@ -255,9 +264,9 @@ pass's scripts and not yet taken to their causes.
 | Read-hit latency, banks 0 to 3 | at most 12 cycles, all equal | 11, 11, 11, 11 | bench-6, `+test=latency` (bench-3 the same) |
 | Release on a fully dirty slice | at most 4,300 cycles | 4,241 | bench-3, `+test=drain` |
 | One-bank stream of loads and full-sector stores (design review row 26) | no target of its own; listed as an open review finding | 1,000 requests took 1,247 cycles with a quarter stores and 1,382 with half, longest load 29 cycles; open, no fix yet | bench-9, `+test=review` |
-| Bench runs | all pass | 12 runs, all pass (15 of 15 items) at every level | bench-9; bank-signoff-18, tag-signoff-24 |
-| Coverage | 90% of lines and branches | 99.72% lines, 99.20% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | bench-9; bank-signoff-18, tag-signoff-24 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 27 of 30, 18 of 20 | bench-9; bank-signoff-18, tag-signoff-24 |
+| Bench runs | all pass | 12 runs, all pass (15 of 15 items) at every level | bench-10, bench-10b, bench-10t (`lock`, `design`, `bench`, `coverage` and `mutants` alone) |
+| Coverage | 90% of lines and branches | 99.72% lines, 99.20% branches on the slice; bank 100%, 100%; tag 99.76%, 98.90% | bench-10, bench-10b, bench-10t |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 on the slice (S1's row bit 5 survives); bank 30 of 30, 20 of 20; tag 27 of 30, 18 of 20 | bench-10, bench-10b, bench-10t |
 | Gate-level simulation | passes | 24 of 24 at every level, on each level's synthesized and final netlists | release-2; tag-signoff-14 |
 | Setup at every corner and mode | no negative slack | tag passes (+7.1 ps); bank passes (+0.6 ps); top passes (+5.07 ps at SS, `_52867_` to `_42025_`) | tag-signoff-24; bank-signoff-18 (release-5); top-signoff-17 |
 | Hold at every corner and mode | no negative slack | tag passes (+2.9 ps at FF); bank passes (+2.1 ps); top passes (+3.45 ps at FF) | tag-signoff-24; bank-signoff-18; top-signoff-17 |
